@@ -1,0 +1,620 @@
+Saluzzo-ICP interface specification
+===================================
+
+Saluzzo-ICP renders one tile of a surfel map into a 64 by 128 index image,
+then associates each pixel of a scan with the surfel at that pixel and
+accumulates the point-to-plane normal equations. This document gives what is
+seen at the ports and registers of ``saluzzo_icp``, in enough detail to build
+a bit-exact model and a self-checking testbench from it. Sizes and timing
+targets are derived in the design plan.
+
+All times in cycles are cycles of ``clk`` unless stated otherwise.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     -
+     - Core clock, 1.0 GHz.
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low.
+   * - ``cfg_clk``
+     - in
+     -
+     - Configuration clock, 250 MHz, asynchronous to ``clk``.
+   * - ``cfg_rst_n``
+     - in
+     - async
+     - Configuration reset, active low.
+   * - ``surfel_valid``
+     - in
+     - clk
+     - A surfel is offered on ``surfel_data``.
+   * - ``surfel_ready``
+     - out
+     - clk
+     - The block takes the offered surfel in this cycle. Registered.
+   * - ``surfel_last``
+     - in
+     - clk
+     - The offered surfel is the last of the tile.
+   * - ``surfel_data[127:0]``
+     - in
+     - clk
+     - Surfel word, see `Surfel word`_.
+   * - ``pixel_valid``
+     - in
+     - clk
+     - A scan pixel is present. Valid only, no back-pressure.
+   * - ``pixel_first``
+     - in
+     - clk
+     - The pixel is the first of a tile's scan.
+   * - ``pixel_vertex[47:0]``
+     - in
+     - clk
+     - Vertex p: x in [15:0], y in [31:16], z in [47:32], signed, LSB 1/256 m.
+   * - ``pixel_normal[35:0]``
+     - in
+     - clk
+     - Normal n_p: x in [11:0], y in [23:12], z in [35:24], signed Q1.11.
+   * - ``map_ready``
+     - out
+     - clk
+     - The index image is complete and the block associates pixels. Registered.
+   * - ``pair_valid``
+     - out
+     - clk
+     - A pair record is on ``pair_data``. Registered.
+   * - ``pair_data[63:0]``
+     - out
+     - clk
+     - Pair record, see `Pair record`_. Registered.
+   * - ``reg_req``
+     - in
+     - cfg_clk
+     - Request level of the register port.
+   * - ``reg_write``
+     - in
+     - cfg_clk
+     - 1 for a write, 0 for a read. Held while ``reg_req`` is high.
+   * - ``reg_addr[7:0]``
+     - in
+     - cfg_clk
+     - Word address. Held while ``reg_req`` is high.
+   * - ``reg_wdata[31:0]``
+     - in
+     - cfg_clk
+     - Write data. Held while ``reg_req`` is high.
+   * - ``reg_ack``
+     - out
+     - cfg_clk
+     - Acknowledge level. Registered.
+   * - ``reg_rdata[31:0]``
+     - out
+     - cfg_clk
+     - Read data, valid while ``reg_ack`` is high. Registered.
+   * - ``dft_scan_en``
+     - in
+     - both
+     - Scan shift enable. Also the test enable of every clock gate.
+   * - ``dft_test_mode``
+     - in
+     - both
+     - Test mode. Bypasses the reset synchronizers with the reset pins.
+   * - ``dft_scan_in[7:0]``
+     - in
+     - both
+     - Scan chain inputs.
+   * - ``dft_scan_out[7:0]``
+     - out
+     - both
+     - Scan chain outputs. Held at 0 in the RTL; the chains are stitched
+       in layout.
+
+Every output is driven from a register. In functional mode
+``dft_scan_en`` and ``dft_test_mode`` are held at 0.
+
+The ``surfel_`` and ``pixel_`` ports and ``map_ready`` enter on the west
+edge, the ``pair_`` ports leave on the east edge, and the register port,
+clocks, resets and test ports use the north edge.
+
+Data formats
+------------
+
+Surfel word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - [15:0]
+     - q_x
+     - signed, LSB 1/256 m
+   * - [31:16]
+     - q_y
+     - signed, LSB 1/256 m
+   * - [47:32]
+     - q_z
+     - signed, LSB 1/256 m
+   * - [59:48]
+     - nq_x
+     - signed Q1.11
+   * - [71:60]
+     - nq_y
+     - signed Q1.11
+   * - [83:72]
+     - nq_z
+     - signed Q1.11
+   * - [127:84]
+     - attributes
+     - stored with the surfel, not used by the block
+
+The surfel is already rotated into the predicted sensor frame.
+
+Index entry
+~~~~~~~~~~~
+
+Each index bank word is 39 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [38:29]
+     - surfel ID
+   * - [28:13]
+     - range key
+   * - [12]
+     - valid
+   * - [11:0]
+     - always written 0
+
+Pair record
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [12:0]
+     - pixel index
+     - row x 128 + col; 0 for a skipped pixel
+   * - [13]
+     - skipped
+     - the pixel was not associated (early or spacing error)
+   * - [14]
+     - framing
+     - the pixel carried ``pixel_first`` in mid-tile
+   * - [15]
+     - reserved
+     - 0
+   * - [25:16]
+     - surfel ID
+     - ID of the index entry; 0 without a hit
+   * - [26]
+     - hit
+     - the index entry of the pixel was valid
+   * - [27]
+     - normal pass
+     - the normal gate passed; 0 without a hit
+   * - [28]
+     - distance pass
+     - the distance gate passed; 0 without a hit
+   * - [29]
+     - inlier
+     - hit, normal pass and distance pass
+   * - [31:30]
+     - reserved
+     - 0
+   * - [47:32]
+     - residual
+     - signed, LSB 1/256 m; 0 without a hit
+   * - [55:48]
+     - weight
+     - unsigned Q1.7; 0 unless inlier
+   * - [63:56]
+     - tile
+     - bits [7:0] of the tile counter during the pixel's associate phase
+
+A skipped pixel's record has every field 0 except ``skipped``, ``framing``
+and ``tile``.
+
+Tile sequence
+-------------
+
+The block runs phases in a fixed order. Render and associate never
+overlap, because both use the same memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - ``surfel_ready``
+     - ``map_ready``
+     - Ends when
+   * - reset
+     - 0
+     - 0
+     - the synchronized core reset is released
+   * - sweep
+     - 0
+     - 0
+     - all 2,048 addresses of the four index banks are written invalid
+   * - render
+     - credit
+     - 0
+     - the end-of-tile token has left the projection, the render queue is
+       empty and every index lane is idle
+   * - associate
+     - 0
+     - 1
+     - the 8,192nd associated pixel of the tile has been taken
+
+After the associate phase the block returns to render. ``map_ready`` is 1
+exactly while the phase is associate, delayed by its output register.
+``surfel_ready`` can be 1 only in the render phase, and only until the
+surfel with ``surfel_last`` has been taken.
+
+Render
+~~~~~~
+
+A surfel is taken in a cycle with ``surfel_valid`` and ``surfel_ready``
+both 1. Its ID is the number of surfels taken before it in the tile,
+counting from 0. A surfel with ID below 1,024 is written to surfel bank
+ID[1:0] at address ID[9:2] and projected. A surfel with ID 1,024 or more
+is dropped: it is neither stored nor rendered, and it increments the
+dropped-surfel counter. Its ``surfel_last`` still ends the tile.
+
+The projection of a stored surfel (all arithmetic exact on integers,
+``>>`` a right shift of a non-negative value):
+
+1. Range key. S = q_x² + q_y² + q_z². key = min(S >> 12, 65535), LSB
+   1/16 m².
+2. Column. a_x = \|q_x\|, a_y = \|q_y\|. swap = (a_y > a_x).
+   lo = swap ? a_x : a_y, hi = swap ? a_y : a_x.
+   t = 1024 if hi = 0, else floor(lo x 1024 / hi), so 0 <= t <= 1024.
+   c = the number of k in 1..15 with t >= T[k], where T = 50, 101, 152,
+   204, 256, 311, 366, 424, 484, 547, 614, 684, 759, 840, 928
+   (round(1024 x tan(k x pi / 64))).
+   quadrant = 0 for q_x >= 0 and q_y >= 0, 1 for q_x < 0 and q_y >= 0,
+   2 for q_x < 0 and q_y < 0, 3 for q_x >= 0 and q_y < 0.
+   p = 31 - c if swap differs from quadrant[0], else c.
+   col = quadrant x 32 + p.
+3. Elevation. D = q_x² + q_y², N = q_z². R = 2^20 - 1 if N >= D, else
+   floor(N x 2^20 / D). E = -R if q_z < 0, else R, a 21-bit signed value.
+4. Row. With the ring table's lower edges L[0..63] and the upper edge U
+   (21-bit signed, see `Registers`_): r = 0, then for b = 5 down to 0,
+   r = r + 2^b if L[r + 2^b] <= E. The search is defined by these steps,
+   also for a table that is not ascending.
+5. Outside. The surfel is outside the tile if D = 0, or E < L[0], or
+   E >= U. An outside surfel is stored but not rendered.
+
+A rendered surfel is depth-tested into index bank (row + col)[1:0] at
+address {row, col[6:2]}. It replaces the entry there if the entry is not
+valid, or if {key, ID} is below the entry's {key, ID} as a 26-bit
+unsigned number. After the render phase every pixel's entry therefore holds
+the smallest {key, ID} of the surfels rendered at that pixel, whatever
+their order, and is invalid where none was.
+
+The render queue holds 32 surfels between the projection and the index
+banks. ``surfel_ready`` is 1 when the queue has room for every surfel in
+the projection and one more. A depth test holds its bank for two cycles;
+in each cycle the oldest queued surfel whose bank is free is issued. A
+cycle in which the queue holds a surfel and none is issued increments the
+render-conflict counter.
+
+Render rate. A tile of 1,024 surfels takes at most 1,365 cycles from the
+first surfel taken to ``map_ready`` when its surfels spread over the bank
+classes, as in a one-column tile in any depth order, a run from one pole or
+wall, or a tile with 75% of its surfels in one column. Surfels on pixels of
+a single bank class are limited to one every two cycles by the two-cycle
+depth test, so a cluster on one pixel renders at 0.5 surfels per cycle.
+
+Associate
+~~~~~~~~~
+
+A pixel is taken in every cycle with ``pixel_valid`` 1 while the core is
+out of reset; ``pixel_valid`` is ignored while the core is in reset. Every
+pixel taken gets exactly one record, ``pair_valid`` 1 with its
+``pair_data``, exactly 13 cycles after the cycle in which it was taken.
+Records appear in the order of their pixels.
+
+A taken pixel is classified in this order:
+
+1. Spacing error: it comes fewer than ``ASSOC_INTERVAL`` cycles after the
+   previous taken pixel. It is skipped and counted as a spacing error.
+2. Early: the phase is not associate, or the phase is associate and no
+   pixel of this phase has started the tile and this pixel has no
+   ``pixel_first``. It is skipped and counted as an early pixel.
+3. Associated. A pixel with ``pixel_first`` while the tile has not
+   started starts it and gets pixel index 0. Every later associated pixel
+   gets the next index. A pixel with ``pixel_first`` after the tile has
+   started is counted as a framing error, gets the framing flag and is
+   otherwise an ordinary pixel.
+
+A skipped pixel does not advance the pixel index. After the associated
+pixel with index 8,191 the phase ends, the tile counter increments, and
+every later pixel is early until the next associate phase.
+
+An associated pixel with index i has row = i[12:7] and col = i[6:0], and
+reads its entry from index bank (row + col)[1:0] at address
+{row, col[6:2]}. The entry is rewritten invalid right after the
+read, so the next render starts from an empty image without a sweep.
+
+If the entry is valid (hit), its surfel q, n_q is read from the surfel
+banks and (all arithmetic exact on signed integers, ``>>>`` an arithmetic
+right shift, which rounds toward minus infinity):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+   * - d
+     - p - q, per axis
+   * - normal pass
+     - n_p · n_q >= ``NORMAL_COS`` x 2048
+   * - distance pass
+     - d_x² + d_y² + d_z² <= ``DIST_SQ`` (unsigned)
+   * - residual
+     - sat16((n_q · d) >>> 11), saturated to -32768..32767
+   * - inlier
+     - normal pass and distance pass
+   * - weight w
+     - 128 if \|residual\| <= ``HUBER_K``, else
+       floor(128 x ``HUBER_K`` / \|residual\|); 0 unless inlier
+   * - c
+     - p × n_q: c_x = p_y nq_z - p_z nq_y, c_y = p_z nq_x - p_x nq_z,
+       c_z = p_x nq_y - p_y nq_x
+   * - J_0..J_2
+     - sat12((c_i + 2^13) >>> 14), rounded half up, saturated to
+       -2048..2047
+   * - J_3..J_5
+     - nq_x, nq_y, nq_z
+
+Without a hit the record carries only the pixel index, framing and tile,
+and the pixel adds nothing but 0 terms to the accumulators.
+
+Accumulation
+~~~~~~~~~~~~
+
+Each associated pixel adds one term to each of 28 accumulators and its
+inlier flag to the inlier count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Terms
+     - Accumulators
+     - Term added
+   * - 0..20
+     - H_ij, i <= j, in the order (0,0), (0,1) .. (0,5), (1,1) .. (1,5),
+       .. (5,5)
+     - (w x J_i x J_j) >>> 7
+   * - 21..26
+     - b_i, i = 0..5
+     - (w x J_i x residual) >>> 7
+   * - 27
+     - e
+     - (w x residual²) >>> 7
+
+Each accumulator is a 40-bit signed register that saturates:
+acc = min(max(acc + term, -2^39), 2^39 - 1). The inlier count is 14 bits.
+Skipped pixels add nothing.
+
+After the last associated pixel of the tile has added its terms, the 28
+accumulators, the inlier count and the tile number are copied into the
+result registers, the results-ready bit is set, and the accumulators and
+inlier count restart from 0. If the results-ready bit was already set and
+is not cleared in the same cycle, the overrun bit is set as well.
+
+Registers
+---------
+
+The register port is a four-phase handshake on ``cfg_clk``. The host sets
+``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and
+holds all four until it sees ``reg_ack`` high. ``reg_rdata`` then holds the
+read value, or 0 after a write. The host lowers ``reg_req``, and the block
+lowers ``reg_ack``. The host starts no new request until it has seen
+``reg_ack`` low. The access itself is performed on ``clk``, so one access
+takes a few cycles of each clock.
+
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
+Writes to read-only fields are ignored. Signed fields read back sign
+extended to 32 bits, other fields zero extended. Counters count from the
+core reset and wrap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 40 14
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x00
+     - ``ID``
+     - RO
+     - [31:16] 0x5A1C, [15:8] version 0x01, [2:0] ``ASSOC_INTERVAL``
+     - 0x5A1C_010n
+   * - 0x01
+     - ``STATUS``
+     - RO, W1C
+     - [0] results ready (W1C), [1] overrun (W1C), [2] core reset seen
+       (W1C), [5:4] phase (0 sweep, 1 render, 2 associate), [31:16] tile
+       counter
+     - see text
+   * - 0x02
+     - ``NORMAL_COS``
+     - RW
+     - [11:0] cosine threshold, signed Q1.11
+     - 0x6EE
+   * - 0x03
+     - ``DIST_SQ``
+     - RW
+     - [31:0] squared distance threshold, LSB 1/65536 m²
+     - 0x0001_0000
+   * - 0x04
+     - ``HUBER_K``
+     - RW
+     - [15:0] Huber threshold, LSB 1/256 m
+     - 0x0020
+   * - 0x05
+     - ``RING_TOP``
+     - RW
+     - [20:0] upper edge U of row 63, signed
+     - 0x0F_FFFF
+   * - 0x08
+     - ``CONFLICTS``
+     - RO
+     - [31:0] render-conflict cycles
+     - 0
+   * - 0x09
+     - ``DROPPED``
+     - RO
+     - [15:0] dropped surfels
+     - 0
+   * - 0x0A
+     - ``EARLY``
+     - RO
+     - [15:0] early pixels
+     - 0
+   * - 0x0B
+     - ``FRAMING``
+     - RO
+     - [15:0] framing errors
+     - 0
+   * - 0x0C
+     - ``SPACING``
+     - RO
+     - [15:0] spacing errors
+     - 0
+   * - 0x40 + r
+     - ``RING[r]``
+     - RW
+     - [20:0] lower edge L[r] of row r, signed, r = 0..63
+     - 0
+   * - 0x80 + 2t
+     - ``RESULT_LO[t]``
+     - RO
+     - [31:0] bits [31:0] of result t, t = 0..27
+     - 0
+   * - 0x81 + 2t
+     - ``RESULT_HI[t]``
+     - RO
+     - bits [39:32] of result t, sign extended
+     - 0
+   * - 0xB8
+     - ``RESULT_INLIERS``
+     - RO
+     - [13:0] inlier count of the result tile
+     - 0
+   * - 0xB9
+     - ``RESULT_TILE``
+     - RO
+     - [15:0] tile counter value of the result tile
+     - 0
+
+The tile counter counts finished associate phases since the core reset,
+in 16 bits. The first tile after a core reset has tile number 0.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Threshold write during association
+     - Applies from some pixel on; which pixel is free, and one pixel can
+       see the old value of one threshold and the new value of another.
+       Software writes thresholds between tiles.
+   * - Ring table write during render
+     - Applies from some surfel on; which surfel is free. Software writes
+       the ring table between tiles.
+   * - Result read during accumulation
+     - Reads the result registers of the previous tile, never the running
+       accumulators.
+   * - Result read in the cycle of a copy
+     - Returns the old or the new word; which is free. The two halves of
+       a term can therefore come from different tiles, which the host
+       avoids by reading all results between the results-ready bit being
+       set and the next tile's end, then clearing the bit.
+   * - ``STATUS`` write clearing results ready in the cycle of a copy
+     - The copy wins: results ready stays 1, and overrun is not set.
+   * - ``STATUS`` write clearing core reset seen during a core reset
+     - The reset wins: the bit stays 1.
+   * - Counter read in the cycle it increments
+     - Returns the old or the new value; which is free.
+   * - Register request during a core reset or sweep
+     - Waits, and is performed after the sweep.
+
+Resets
+------
+
+Both resets are synchronized in their own domain and then used as
+synchronous resets. Each must be held low for at least four cycles of its
+own clock. In test mode the synchronizers are bypassed by the pins.
+
+Core reset alone (``rst_n``):
+
+- clears the pipelines, the render queue, the accumulators, the result
+  registers, ``STATUS`` bits 0 and 1, the tile counter and all counters,
+  and drops every record in flight;
+- sets the core-reset-seen bit, which stays set until a write of 1 clears
+  it;
+- restarts the sweep, so ``surfel_ready`` and ``map_ready`` stay 0 for
+  2,048 cycles and more after the release;
+- leaves the configuration registers (``NORMAL_COS``, ``DIST_SQ``,
+  ``HUBER_K``, ``RING_TOP``, ``RING``) and any register access in progress
+  untouched. A request seen during the reset or the sweep is performed
+  after the sweep. An access acknowledged before the reset completes with
+  the data that it read before it.
+
+Configuration reset alone (``cfg_rst_n``):
+
+- clears the request, address and data registers on ``cfg_clk`` and
+  lowers ``reg_ack``;
+- reaches ``clk`` through the synchronized ``cfg_clk`` reset, so the
+  ``clk`` side is released only after the ``cfg_clk`` side has been
+  released and the request level is already low. An access that the core
+  side has not yet performed is abandoned; none is performed, or repeated,
+  after the release without a new request;
+- resets the configuration registers to their reset values. It does not
+  touch the core's phases, pipelines, counters or results.
+
+Integration requirements
+------------------------
+
+- Map fusion counts records from the block's core reset, so it resets its
+  record matcher with ``rst_n``.
+- The point processor resets its tile sequencing with ``rst_n``: after a
+  core reset it sends the tile again from its first surfel, and sends no
+  pixel from the assertion of ``rst_n`` until ``map_ready`` next rises.
+  Without this a core reset in mid-render shifts the surfel IDs, and a
+  reset between ``surfel_last`` and the tile's scan leaves both sides
+  waiting.
+- The point processor sends pixels at most one every ``ASSOC_INTERVAL``
+  cycles.
+- The host clears results ready after reading each tile's results, within
+  one tile time.
