@@ -1,0 +1,138 @@
+// Configuration clock side of the register port handshake.
+module reg_port (
+  input  logic        cfg_clk,
+  input  logic        cfg_rst_n,        // pin, asynchronous, active low
+  input  logic        dft_test_mode,
+  input  logic        dft_scan_en,
+
+  // HOST PORT
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  // CROSSING TO THE CORE CLOCK
+  output logic        cfg_side_reset,   // synchronized configuration reset, active high
+  output logic        request_level,
+  output logic        request_write,    // held while request_level is high
+  output logic [7:0]  request_addr,     // held while request_level is high
+  output logic [31:0] request_wdata,    // held while request_level is high
+  input  logic        acknowledge_level,
+  input  logic [31:0] read_data         // held while acknowledge_level is high
+);
+
+  logic rst;
+  logic request_in;
+  logic acknowledge_seen;
+  logic hold_enable;
+  logic hold_clk;
+  logic capture;
+  logic rdata_enable;
+  logic rdata_clk;
+
+  // RESET
+  reset_sync u_reset_sync (
+    .clk       (cfg_clk),
+    .rst_n_in  (cfg_rst_n),
+    .test_mode (dft_test_mode),
+    .rst       (rst)
+  );
+
+  assign cfg_side_reset = rst;
+
+  // INPUT REGISTERS
+  // The request passes two flops that take no reset, so that it lines up with the
+  // configuration reset, which the synchronizer delays by two cycles.
+  logic request_delayed;
+
+  always_ff @(posedge cfg_clk) begin
+    request_in      <= reg_req;
+    request_delayed <= request_in;
+  end
+
+  // Address, direction and data load only while no request is up, so they are stable for the core.
+  assign hold_enable = rst | ~request_level;
+
+  clock_gate u_hold_gate (
+    .clk         (cfg_clk),
+    .enable      (hold_enable),
+    .test_enable (dft_scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (rst) begin
+      request_write <= 1'b0;
+      request_addr  <= '0;
+      request_wdata <= '0;
+    end else begin
+      request_write <= reg_write;
+      request_addr  <= reg_addr;
+      request_wdata <= reg_wdata;
+    end
+  end
+
+  // ACKNOWLEDGE SYNCHRONIZER
+  // Left out of the configuration reset so that it shows the core's real acknowledge
+  // right after the release, which the start condition below relies on.
+  sync_2ff u_acknowledge_sync (
+    .clk (cfg_clk),
+    .rst (1'b0),
+    .d   (acknowledge_level),
+    .q   (acknowledge_seen)
+  );
+
+  // REQUEST LEVEL
+  // A request that was high while the reset pin was low is abandoned, and the next one
+  // starts only after the request has been seen low. A request raised after the pin is
+  // released is served, even while the synchronized reset is still on. A new request
+  // also waits for the core's acknowledge to be seen low.
+  logic request_armed;
+
+  always_ff @(posedge cfg_clk) begin
+    if (~request_delayed) begin
+      request_armed <= 1'b1;
+    end else if (rst) begin
+      request_armed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (rst) begin
+      request_level <= 1'b0;
+    end else begin
+      request_level <= request_delayed & (request_level | (request_armed & ~acknowledge_seen));
+    end
+  end
+
+  // ACKNOWLEDGE AND READ DATA
+  assign capture = request_level & acknowledge_seen & ~reg_ack;
+
+  always_ff @(posedge cfg_clk) begin
+    if (rst) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= request_level & acknowledge_seen;
+    end
+  end
+
+  assign rdata_enable = rst | capture;
+
+  clock_gate u_rdata_gate (
+    .clk         (cfg_clk),
+    .enable      (rdata_enable),
+    .test_enable (dft_scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (rst) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= read_data;
+    end
+  end
+
+endmodule
