@@ -234,8 +234,8 @@ Pair record
      - tile
      - bits [7:0] of the tile counter during the pixel's associate phase
 
-A skipped pixel's record has every field 0 except ``skipped``, ``framing``
-and ``tile``.
+A skipped pixel's record has every field 0 except ``skipped`` and
+``tile``.
 
 Tile sequence
 -------------
@@ -333,9 +333,11 @@ Associate
 
 A pixel is taken in every cycle with ``pixel_valid`` 1 while the core is
 out of reset; ``pixel_valid`` is ignored while the core is in reset. Every
-pixel taken gets exactly one record, ``pair_valid`` 1 with its
-``pair_data``, exactly 13 cycles after the cycle in which it was taken.
-Records appear in the order of their pixels.
+pixel taken gets exactly one record. The record is captured into the output
+register 13 clock edges after the pixel is captured into the input
+register, so a pixel on the pixel ports in cycle n has its record on
+``pair_valid`` and ``pair_data`` in cycle n + 14. Records appear in the
+order of their pixels.
 
 A taken pixel is classified in this order:
 
@@ -562,6 +564,8 @@ Where requests meet
        set and the next tile's end, then clearing the bit.
    * - ``STATUS`` write clearing results ready in the cycle of a copy
      - The copy wins: results ready stays 1, and overrun is not set.
+   * - ``STATUS`` write clearing overrun in the cycle a copy sets it
+     - The copy wins: overrun stays 1.
    * - ``STATUS`` write clearing core reset seen during a core reset
      - The reset wins: the bit stays 1.
    * - Counter read in the cycle it increments
@@ -599,7 +603,9 @@ Configuration reset alone (``cfg_rst_n``):
   ``clk`` side is released only after the ``cfg_clk`` side has been
   released and the request level is already low. An access that the core
   side has not yet performed is abandoned; none is performed, or repeated,
-  after the release without a new request;
+  after the release without a new request. A request level that is still
+  high when the reset ends is ignored until the host has lowered it, so the
+  host lowers ``reg_req`` and raises it again to retry;
 - resets the configuration registers to their reset values. It does not
   touch the core's phases, pipelines, counters or results.
 
