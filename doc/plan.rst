@@ -1,0 +1,324 @@
+Saluzzo-ICP design plan
+=======================
+
+Saluzzo-ICP is the surfel-map association and point-to-plane accumulation
+engine of the mapping SoC. The SoC carries two instances, one per sensor
+cluster. Each renders a tile of the surfel map into a 64 by 128 index
+image, associates every scan pixel with the surfel at its pixel, and sums
+the Huber-weighted normal equations of the point-to-plane ICP step. Map
+fusion receives one pair record per pixel.
+
+The block is hardened flat in ASAP7 as ``saluzzo_icp``: 1.0 GHz on
+``clk`` at the slow corner (SS, 0.63 V, 100 C), about 50,000 placed cells
+and eight SRAM macros. What is seen at the ports and registers is given in
+the Saluzzo-ICP interface specification; this plan gives the structure,
+sizes, clocking and floorplan behind it.
+
+Operation
+---------
+
+A tile runs in two phases that share the memories and never overlap.
+
+- Render. Surfels arrive one per cycle on the 128-bit stream. Each is
+  written to one of four surfel banks, projected to a pixel (column from an
+  octant fold, a divider and a tangent table; row from a divider and a
+  six-step search of the 64-entry ring table) and depth-tested into one of
+  four index banks. The bank is (row + col)[1:0], so the pixels of one
+  column spread over all four banks.
+- Associate. 8,192 scan pixels arrive in raster order, at most one every
+  ``ASSOC_INTERVAL`` cycles. Each reads and clears its index entry, reads
+  its surfel, passes the normal and distance gates, and yields a residual,
+  a Jacobian row and a Huber weight. The record leaves 13 cycles after the
+  pixel's input register, and the weighted outer products go into 28
+  saturating 40-bit accumulators.
+
+At the end of a tile the accumulators are copied into result registers,
+which software reads over the register port during the next tile.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Job
+   * - ``saluzzo_icp``
+     - both
+     - top, instances only
+   * - ``reg_port``
+     - cfg_clk
+     - register port input and output registers, four-phase handshake
+   * - ``reg_file``
+     - clk
+     - configuration, ring table, phase control, status, counters, result
+       registers, readback
+   * - ``render_project``
+     - clk
+     - surfel input register, surfel ID, write path, projection pipeline
+   * - ``render_issue``
+     - clk
+     - render queue, credit for ``surfel_ready``, bank scheduler, conflict
+       count, end-of-tile detection
+   * - ``index_lane`` (4)
+     - clk
+     - index bank port mux, depth compare and write, clear on read, sweep
+   * - ``surfel_store``
+     - clk
+     - surfel bank write, read address decode, read data select (A3)
+   * - ``assoc_fetch``
+     - clk
+     - pixel input register (A0), pixel counter, index read, ID select
+   * - ``assoc_geometry``
+     - clk
+     - difference, dot products, gates, residual (A4 to A7)
+   * - ``assoc_weight``
+     - clk
+     - Huber divider, cross product, Jacobian rounding (A8 to A12)
+   * - ``pair_out``
+     - clk
+     - record assembly and output register (A13)
+   * - ``accumulate``
+     - clk
+     - shared multiplier lanes, 28 saturating accumulators, inlier count
+   * - ``surfel_bank``, ``index_bank``
+     - clk
+     - wrappers of ``fakeram_256x128`` and ``fakeram7_2048x39``
+   * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - either
+     - wrappers of the ICG cell, the two-flop synchronizer and the reset
+       synchronizer
+
+Association pipeline
+--------------------
+
+A register written at clock edge K after the pixel's input register is
+named ``aK_``. The per-stage slack script finds the stages by these names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - A0
+     - pixel input register, classification, pixel counter
+   * - A1
+     - index bank read (address and bank from A0)
+   * - A2
+     - index read data, lane select and ID decode to the surfel banks'
+       address and enable, in one cycle
+   * - A3
+     - surfel read data select and register
+   * - A4
+     - d = p - q, first half of the normal dot product
+   * - A5
+     - normal gate, residual and squared-distance partial products
+   * - A6
+     - residual and squared-distance sums
+   * - A7
+     - residual shift and saturation, magnitude, distance gate
+   * - A8, A9
+     - Huber compare, divider steps 1 to 4, inlier
+   * - A10
+     - divider step 5, cross product partial products
+   * - A11
+     - cross product sums, rounding half up
+   * - A12
+     - divider steps 6 and 7, weight select, Jacobian saturation
+   * - A13
+     - record masking and pair output register
+
+The latency is 13 cycles for every pixel, three under the limit of 16.
+The stage-balance target asks every stage outside the SRAM reads (A0 and
+A4 to A13) to end within 100 ps of the others in routed setup slack. A0 is
+set by the 400 ps input budget, at about 490 ps of slack, so the compute
+stages are cut to carry about 400 to 500 ps of logic each rather than to
+fill the period.
+
+The accumulator branch leaves after the weight and does not count in the
+latency. With ``ASSOC_INTERVAL`` = I, ceil(28 / I) multiplier lanes each
+serve I terms per pixel.
+
+Render pipeline
+---------------
+
+The projection never stalls. It feeds a 32-entry render queue; the credit
+for ``surfel_ready`` counts the free entries less the surfels in the
+projection, including the one taken in the current cycle. A depth test
+reads its bank at one edge and compares and writes at the next, so a bank
+is busy for two cycles. Each cycle the scheduler issues the oldest queued
+surfel whose bank is free. Surfels of one pixel fall in the same bank and
+are serialized, so no bypass is needed. The result per pixel is the
+smallest {key, ID}, whatever the issue order.
+
+The end-of-tile token is carried by every surfel through the projection,
+including dropped and outside surfels. Render ends, and ``map_ready``
+rises, only when the token has left the projection, the queue is empty and
+all four lanes are idle. Ending on the token alone would let the last
+surfel overtake queued surfels of a busy bank and let pixels read an
+incomplete image.
+
+Throughput and sizing
+---------------------
+
+The interval was planned at 2 and left open from 1 to 4 until the trial
+synthesis gave the area. The placed design came nearest the planned
+50,000 cells at an interval of 4, so ``ASSOC_INTERVAL`` is 4 and
+association takes 32,768 cycles per tile. The counts of the values tried
+are kept with the run records.
+Rendering sustains at least 0.75 surfels per cycle (1,024 surfels in at
+most 1,365 cycles) for surfels spread over the bank classes. Surfels that
+crowd pixels of one bank class are bounded at 0.5 per cycle by the
+two-cycle depth test in a single-port bank.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Use
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 4
+     - surfel banks, one 128-bit surfel a word, bank ID[1:0]
+   * - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - 4
+     - index banks, one per column class, entry {ID, key, valid} in bits
+       [38:12]
+
+Both have a typical timing view only. Their paths carry a 10% derate, and
+every figure that rests on them is an estimate. Read data is valid only in
+the cycle after a read, so it is registered or used in that cycle. The
+kit's behavioural model ORs written data into the array, so the project
+simulates each macro with its own model. The macro clock pins hang on the
+register tree.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - all function
+   * - ``cfg_clk``
+     - 4.0 ns
+     - 10 ns
+     - ``reg_port`` only
+
+The clocks are asynchronous. The only crossings are the register
+handshake and the configuration reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - request level, cfg_clk to clk
+     - ``sync_2ff``
+   * - address, write flag, write data, cfg_clk to clk
+     - held while the request level is up, used only after the
+       synchronized request
+   * - acknowledge level, clk to cfg_clk
+     - ``sync_2ff``
+   * - read data, clk to cfg_clk
+     - held while the acknowledge level is up
+   * - ``rst_n`` pin to clk
+     - ``reset_sync``
+   * - ``cfg_rst_n`` pin to cfg_clk
+     - ``reset_sync``
+   * - synchronized configuration reset, cfg_clk to clk
+     - ``reset_sync``
+
+The clk copy of the configuration reset is taken from the cfg_clk
+synchronizer's output. It is therefore released only after the cfg_clk
+side has cleared its request level, and a short configuration reset can
+not let an old request be served after the registers were reset. Every
+path between the clocks is bounded at 1.0 ns.
+
+Clock gating is used throughout: every register group with an enable sits
+behind a ``clock_gate`` (ASAP7 ICG), whose test enable is ``dft_scan_en``.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at SS (ps)
+   * - index read data to surfel bank address (A2)
+     - 1,000 - 30 uncertainty - about 240 SRAM clock to output with derate
+       - 55 setup - about 30 macro clock skew leaves about 640 for the
+       select, the decode and about 80 um of wire
+   * - depth compare to index write enable
+     - the same 640 for a 27-bit compare and about 140 um of wire in the
+       channel
+   * - west inputs to A0 and the render input register
+     - 1,000 - 400 input delay - 30 - setup leaves about 490
+   * - thresholds and multiplier operands
+     - at most 32 loads per register after placement, so operand and
+       threshold registers are copied per multiplier group and kept
+       through synthesis
+
+Floorplan
+---------
+
+The outline follows from 54% starting utilization of the cells and
+macros at an aspect near 1.25, to fit the SoC slot. The macros stand in one
+row across the west-to-east flow, flush with the south core edge, with
+their tall sides north-south. West to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Contents
+   * - west band
+     - input registers, render projection, ring table, render queue
+   * - IB0 (MY), channel A, IB1 (R0)
+     - index banks 0 and 1, pins facing channel A, their lanes in it
+   * - SB0 (MY) under SB1 (R180), channel C, SB2 (R0) under SB3 (MX)
+     - surfel banks, pins facing channel C, the ID select and the A3
+       register
+   * - IB2 (MY), channel B, IB3 (R0)
+     - index banks 2 and 3, pins facing channel B, their lanes in it
+   * - east band
+     - association arithmetic, accumulators, pair output register
+   * - north strip
+     - register port, register file, readback
+
+The upper surfel banks sit 84.024 um above the lower ones: M4 tracks lie
+at 0.012 + 0.048 n um, and a flipped bank's pins land 83.94 um up, which is
+0.036 modulo 0.048, so 84.024 keeps every pin on a track. West and east
+pins use M4 and M6, north pins M5 and M7. Signals are routed on M1 to M7.
+
+Power
+-----
+
+Rails on M1 and M2, straps on M5 and M6 over the whole core and over the
+macros' M4 pins, a sparse M7 grid joining them upward, and a mesh of M8
+and M9 that carries only power. The block's supply pins are its M9 straps.
+The static drop limit is 3% per rail, counting 3 mW per index bank and
+2 mW per surfel bank.
+
+Test
+----
+
+Full scan with the kit's scan flops, which have QN only, so chains
+invert. Flops are swapped after the floorplan and stitched by location
+after a first global placement, in eight chains, none mixing the two clocks
+and none ending on a synchronizer's first stage. In mode ``shift`` both
+clocks run at 10 ns with ``dft_scan_en`` and ``dft_test_mode`` at 1.
