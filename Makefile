@@ -1,0 +1,169 @@
+DESIGN = saluzzo_icp
+BUILD ?= build
+THREADS ?= 4
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+export BUILD THREADS PLATFORM_DIR
+
+include tools/tools.mk
+export FLOW_HOOKS
+
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+# Checks that CI runs on the sources; mutants and coverage join as the testbench matures
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+
+SYNTH_DIR = $(BUILD)/synth
+PNR_DIR = $(BUILD)/pnr
+LOG_DIR = $(BUILD)/logs
+STAMP_DIR = $(BUILD)/stamps
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+SDC = constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
+SETTINGS = flow/settings.tcl $(SDC)
+
+# The RTL file list is the one that the sign-off reads
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+
+export SYNTH_DIR RTL_FILES
+
+.PHONY: all synth floorplan place place-check cts route eco final views lec early check-floorplan check-outline check-vt check-fanout stage-slack check-cases reset-sim scan-sim sim-cases own-checks ci signoff clean FORCE
+all: final
+
+# STAMPS
+# A stamp holds the content hash of a stage's inputs and is rewritten only when that hash changes,
+# so a stage reruns on new content and never on a new date alone.
+STAMP_EXTRA = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(TOOL_VERSIONS)
+export STAMP_EXTRA
+
+INPUTS_synth = $(RTL_FILES) tools/synth.tcl $(SETTINGS)
+INPUTS_floorplan = $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/pin_constraints.tcl flow/scan_insert.tcl $(SETTINGS) $(wildcard $(FLOW_HOOKS)/*.tcl)
+INPUTS_place = $(PNR_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/pin_constraints.tcl $(SETTINGS) $(wildcard $(FLOW_HOOKS)/*.tcl)
+INPUTS_cts = $(PNR_DIR)/3_place.odb flow/cts.tcl $(SETTINGS)
+INPUTS_route = $(PNR_DIR)/4_cts.odb flow/route.tcl $(SETTINGS)
+INPUTS_eco = $(PNR_DIR)/5_route.odb flow/eco.tcl $(SETTINGS)
+INPUTS_final = $(PNR_DIR)/6_eco.odb flow/final.tcl $(wildcard flow/stream_gds.*) $(SETTINGS)
+
+$(STAMP_DIR)/%.stamp: FORCE
+	@sh flow/stamp.sh $@ $(INPUTS_$*)
+
+# Each stamp is taken after the stage before it is up to date
+$(STAMP_DIR)/floorplan.stamp: $(NETLIST)
+$(STAMP_DIR)/place.stamp: $(PNR_DIR)/2_floorplan.odb
+$(STAMP_DIR)/cts.stamp: $(PNR_DIR)/3_place.odb
+$(STAMP_DIR)/route.stamp: $(PNR_DIR)/4_cts.odb
+$(STAMP_DIR)/eco.stamp: $(PNR_DIR)/5_route.odb
+$(STAMP_DIR)/final.stamp: $(PNR_DIR)/6_eco.odb
+
+FORCE:
+
+# STAGES
+synth: $(NETLIST)
+$(NETLIST): $(STAMP_DIR)/synth.stamp
+	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+	$(SYNTH_RUN) > $(LOG_DIR)/1_synth.log 2>&1 || (tail -20 $(LOG_DIR)/1_synth.log; exit 1)
+	@grep -h "FLOW-040" $(LOG_DIR)/1_synth.log || true
+
+floorplan: $(PNR_DIR)/2_floorplan.odb
+$(PNR_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.stamp
+	@mkdir -p $(PNR_DIR) $(LOG_DIR)
+	$(call pnr,$(LOG_DIR)/2_1_floorplan.log,flow/floorplan.tcl) > /dev/null
+	$(call pnr,$(LOG_DIR)/2_2_pdn.log,flow/pdn.tcl) > /dev/null
+	$(call pnr,$(LOG_DIR)/2_3_pins.log,flow/pins.tcl) > /dev/null
+	$(call pnr,$(LOG_DIR)/2_4_scan_insert.log,flow/scan_insert.tcl) > /dev/null
+
+place: $(PNR_DIR)/3_place.odb
+$(PNR_DIR)/3_place.odb: $(STAMP_DIR)/place.stamp
+	@mkdir -p $(LOG_DIR)
+	$(call pnr,$(LOG_DIR)/3_place.log,flow/place.tcl) > /dev/null
+	@cat $(BUILD)/reports/place_summary.txt
+
+place-check: $(PNR_DIR)/3_place.odb
+	$(call pnr_strict,$(LOG_DIR)/3_place_check.log,flow/check_place.tcl) > /dev/null || (tail -20 $(LOG_DIR)/3_place_check.log; exit 1)
+
+cts: $(PNR_DIR)/4_cts.odb
+$(PNR_DIR)/4_cts.odb: $(STAMP_DIR)/cts.stamp
+	$(call pnr,$(LOG_DIR)/4_cts.log,flow/cts.tcl) > /dev/null
+
+route: $(PNR_DIR)/5_route.odb
+$(PNR_DIR)/5_route.odb: $(STAMP_DIR)/route.stamp
+	$(call pnr,$(LOG_DIR)/5_route.log,flow/route.tcl) > /dev/null
+
+eco: $(PNR_DIR)/6_eco.odb
+$(PNR_DIR)/6_eco.odb: $(STAMP_DIR)/eco.stamp
+	$(call pnr,$(LOG_DIR)/6_eco.log,flow/eco.tcl) > /dev/null
+
+final: $(PNR_DIR)/7_final.odb
+$(PNR_DIR)/7_final.odb: $(STAMP_DIR)/final.stamp
+	$(call pnr,$(LOG_DIR)/7_final.log,flow/final.tcl) > /dev/null
+
+# Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) come out of the final stage
+views: final
+
+# CHECKS
+# Equivalence of the last placed netlist with the RTL
+lec: $(PNR_DIR)/3_place.odb
+	$(LEC_RUN) $(PNR_DIR)/3_place.v $(SYNTH_DIR) $(BUILD)/lec $(RTL_FILES) > $(LOG_DIR)/lec.log 2>&1 || (tail -30 $(LOG_DIR)/lec.log; exit 1)
+	@tail -3 $(LOG_DIR)/lec.log
+
+early: $(PNR_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def
+
+# The checks after placement run two at a time and all of them run, so one failure hides no other
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+	$(MAKE) place
+	$(MAKE) -j2 -k place-check lec early check-floorplan
+
+# The floorplan and scan check reads the placed design and the flow's settings
+check-floorplan: $(PNR_DIR)/3_place.odb
+	@if [ -f scripts/check_floorplan.py ]; then python3 scripts/check_floorplan.py; \
+	elif [ -f scripts/check_floorplan.tcl ]; then openroad -exit -no_init -no_splash scripts/check_floorplan.tcl; \
+	elif [ -f scripts/check_floorplan.sh ]; then sh scripts/check_floorplan.sh; \
+	else echo "FAIL scripts/check_floorplan is missing, so the floorplan check did not run"; exit 1; fi
+
+# OWN CHECKS
+# Targets that the sign-off command does not measure: outline, threshold mix, fanout, stage balance,
+# the four-state reset run and the scan shift run, each with a bad input that must fail.
+LEFS = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_2048x39 fakeram_256x128,--lef $(PLATFORM_DIR)/lef/$(lef).lef)
+OPENROAD = openroad -exit -no_init -no_splash
+SIM_DIR = $(BUILD)/sim
+
+check-outline: $(PNR_DIR)/3_place.odb
+	python3 scripts/check_outline.py --def $(PNR_DIR)/3_place.def $(LEFS) --netlist $(NETLIST)
+
+check-vt: $(PNR_DIR)/7_final.odb
+	python3 scripts/check_vt.py --def $(PNR_DIR)/7_final.def
+
+check-fanout: $(PNR_DIR)/3_place.odb
+	$(OPENROAD) scripts/check_fanout.tcl
+
+stage-slack: $(PNR_DIR)/7_final.odb
+	$(OPENROAD) scripts/stage_slack.tcl
+
+check-cases:
+	sh scripts/test_checks.sh
+
+reset-sim: $(NETLIST)
+	$(RESET_SIM) $(SIM_DIR)/reset_rtl 1 rtl
+	$(RESET_SIM) $(SIM_DIR)/reset_synth 1 $(NETLIST)
+	@if [ -f $(PNR_DIR)/7_final.v ]; then $(RESET_SIM) $(SIM_DIR)/reset_final 1 $(PNR_DIR)/7_final.v; fi
+
+scan-sim: $(PNR_DIR)/3_place.odb
+	$(SCAN_SIM) $(SIM_DIR)/scan_place $(PNR_DIR)/3_place.v $(BUILD)/reports/scan_chains.tsv
+	@if [ -f $(PNR_DIR)/7_final.v ]; then $(SCAN_SIM) $(SIM_DIR)/scan_final $(PNR_DIR)/7_final.v $(BUILD)/reports/scan_chains.tsv; fi
+
+sim-cases:
+	! $(RESET_SIM) $(SIM_DIR)/case_reset 1 rtl -f tests/cases/reset_sim_no_core_reset.f
+	! $(SCAN_SIM) $(SIM_DIR)/case_scan tests/cases/scan_tiny.v tests/cases/scan_tiny_chains.tsv
+	! $(SCAN_SIM) $(SIM_DIR)/case_short tests/cases/scan_tiny.v tests/cases/scan_tiny_short.tsv
+
+own-checks: check-floorplan check-outline check-fanout check-vt stage-slack reset-sim scan-sim check-cases sim-cases
+
+# The whole sign-off: every stage to the final views, the sign-off command, then the own checks.
+# Each step runs even when one before it failed, and the target fails if any did.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/logs $(BUILD)/stamps $(BUILD)/reports $(BUILD)/lec

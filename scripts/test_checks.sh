@@ -1,0 +1,48 @@
+#!/bin/sh
+# Each of the project's own layout checks must fail on its bad input in
+# tests/cases, with the message that names the fault.
+set -u
+build=${BUILD:-build}
+mkdir -p "$build/reports/check_cases"
+lefs=""
+for lef in asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a fakeram7_2048x39 fakeram_256x128; do
+  lefs="$lefs --lef ${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/lef/$lef.lef"
+done
+openroad="openroad -exit -no_init -no_splash"
+failed=0
+
+expect_failure() {
+  name=$1
+  message=$2
+  shift 2
+  log="$build/reports/check_cases/$name.log"
+  "$@" > "$log" 2>&1
+  status=$?
+  if [ "$status" -eq 0 ]; then
+    echo "MISS $name passed on its bad input"
+    failed=1
+  elif ! grep -q "$message" "$log"; then
+    echo "MISS $name failed without '$message' (exit $status), see $log"
+    failed=1
+  else
+    echo "ok   $name fails: $(grep -m1 "$message" "$log")"
+  fi
+}
+
+expect_failure check_floorplan "IB0 .* target MY" \
+  env DEF=tests/cases/bad_placement.def REPORT="$build/reports/check_cases/floorplan.txt" $openroad scripts/check_floorplan.tcl
+expect_failure check_floorplan_pins "port clk is on the west edge" \
+  env DEF=tests/cases/bad_placement.def REPORT="$build/reports/check_cases/floorplan.txt" $openroad scripts/check_floorplan.tcl
+expect_failure check_floorplan_spacing "SB0 and SB1 stand 0.024 um apart" \
+  env DEF=tests/cases/bad_placement.def REPORT="$build/reports/check_cases/floorplan.txt" $openroad scripts/check_floorplan.tcl
+expect_failure check_outline "outline aspect 1.000" \
+  python3 scripts/check_outline.py --def tests/cases/bad_placement.def $lefs
+expect_failure check_vt "SLVT share" \
+  python3 scripts/check_vt.py --def tests/cases/bad_threshold_mix.def
+expect_failure check_fanout "a0_flop/QN drives 40 loads" \
+  env DEF=tests/cases/bad_placement.def $openroad scripts/check_fanout.tcl
+expect_failure stage_slack "stage slack spread" \
+  env NETLIST=tests/cases/bad_stage_slack.v SPEF=tests/cases/bad_stage_slack.spef SDC=tests/cases/bad_stage_slack.sdc \
+  TABLE="$build/reports/check_cases/stage_slack.txt" $openroad scripts/stage_slack.tcl
+
+exit $failed

@@ -1,0 +1,65 @@
+include = "signoff/saluzzo_icp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/saluzzo_icp.v"
+def = "build/pnr/7_final.def"
+gds = "build/pnr/7_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/saluzzo_icp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/saluzzo_icp.shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+# SCAN
+[[inserted]]
+hold = { dft_scan_en = 0, dft_test_mode = 0 }
+ports = ["dft_scan_in*", "dft_scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched after the first placement; the RTL ties the scan outputs low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each entering a reset synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers with the pins, which the tester holds during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level*", "u_reg_file.acknowledge_level*"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.u_reset_sync.stage2*"]
+reason = "the cfg_clk copy of the configuration reset enters its own reset synchronizer on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write*", "u_reg_port.request_addr*", "u_reg_port.request_wdata*"]
+reason = "held from before the request level rises until the acknowledge is seen, and read on clk only after the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.read_data*"]
+reason = "held while the acknowledge level is up, and captured on cfg_clk only after the acknowledge synchronizer"
