@@ -15,6 +15,19 @@ module reset_sync (
   end
 
   // Test mode bypass so scan controls the reset directly
-  assign rst = test_mode ? ~rst_n_in : stage2;
+  logic pin_reset;
+  logic test_mode_n;
+
+  assign pin_reset = ~rst_n_in;
+  assign test_mode_n = ~test_mode;
+
+  // The bypass is a kit AND-OR cell so that, with test mode held at 0, no gate joins the raw pin to rst
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (pin_reset),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (rst)
+  );
 
 endmodule
