@@ -300,9 +300,13 @@ their tall sides north-south. West to east:
    * - north strip
      - register port, register file, readback
 
-The upper surfel banks sit 84.024 um above the lower ones: M4 tracks lie
-at 0.012 + 0.048 n um, and a flipped bank's pins land 83.94 um up, which is
-0.036 modulo 0.048, so 84.024 keeps every pin on a track. West and east
+The upper surfel banks sit 84.120 um above the lower ones. M4 tracks lie
+at 0.012 + 0.048 n um, and a flipped bank's pins land 83.94 um above its
+origin, which is 0.036 modulo 0.048, so the pitch must be 0.024 modulo
+0.048 to keep every pin on a track. 84.024 does that but leaves a 24 nm gap
+between the banks, under the 72 nm that M4 needs beside wide metal, so the
+pitch is two tracks more, a 120 nm gap. Back-to-back macros keep 0.2 um
+apart for the same reason. West and east
 pins use M4 and M6, north pins M5 and M7. Signals are routed on M1 to M7.
 
 Power
