@@ -1270,6 +1270,10 @@ module saluzzo_icp_tb;
     int column;
     int row;
     int start;
+    int bank;
+    bit used [int];
+    logic [127:0] word;
+    projection_t p;
     int ranges [$];
     longint conflicts_before;
     longint conflicts_after;
@@ -1366,6 +1370,27 @@ module saluzzo_icp_tb;
       fail($sformatf("cluster on one pixel: %0d render conflicts in %0d cycles", conflicts_after - conflicts_before, render_cycles));
     end
     check_results();
+    clear_status(32'h1);
+
+    // Two thirds of the surfels go to bank class 0, so the queue fills behind that bank
+    // and the other banks are served from deep in it. Every surfel has a pixel of its own,
+    // so a depth test that is lost or issued twice shows in the scan.
+    tile.delete();
+    used.delete();
+    while (tile.size() < TILE_SURFELS) begin
+      bank = (stimulus::random_range(0, 99) < 65) ? 0 : stimulus::random_range(1, 3);
+      row = stimulus::random_range(0, ROWS - 1);
+      column = stimulus::random_range(0, COLUMNS - 1);
+      column = (column & ~3) | ((bank - row) & 3);
+      word = stimulus::aim_surfel(row, column, 5.0 + 50.0 * stimulus::random_real(), 0.5, 0.5, 0.3);
+      p = project(word);
+      if (p.outside || used.exists(pixel_of(p)) || (p.row + p.column) % 4 != bank) begin
+        continue;
+      end
+      used[pixel_of(p)] = 1'b1;
+      tile.push_back(word);
+    end
+    render_case("bank class 0 at two thirds, one surfel per pixel", 1'b0);
   endtask
 
   task automatic test_sizes();
@@ -1423,6 +1448,87 @@ module saluzzo_icp_tb;
     run_tile();
     check_results();
     check_counters();
+
+    edge_probes();
+  endtask
+
+  // Surfels a few millimetres from the sensor, where D has only a few bits and the last
+  // bits of R depend on an exact floor. Each probe gets a ring edge at its elevation and
+  // one above it, so an elevation that is one LSB off lands in the next or previous row.
+  // For the chosen probes a division remainder off by two in the last steps changes R.
+  task automatic edge_probes();
+    localparam int PROBES = 31;
+    localparam int CHOSEN = 8;
+    int chosen [CHOSEN][3];
+    int edges [ROWS];
+    int sorted [$];                     // probe elevations, ascending
+    int position;
+    int q [3];
+    int n [3];
+    int count;
+    bit clash;
+    logic [127:0] word;
+    projection_t p;
+    chosen = '{'{2, 1, 1}, '{-3, 0, 2}, '{3, -2, -3}, '{4, 1, -3}, '{-5, -2, 1}, '{7, 6, -5}, '{8, -7, 4}, '{-9, 8, -5}};
+
+    // straight below the sensor, so D = 0, with the smallest key and ID of the tile
+    tile.delete();
+    tile.push_back(stimulus::surfel_word(0, 0, -50, 0, 0, 2047));
+
+    count = 0;
+    while (count < PROBES) begin
+      for (int a = 0; a < 3; a++) begin
+        q[a] = (count < CHOSEN) ? chosen[count][a] : stimulus::random_range(-15, 15);
+      end
+      if (q[2] * q[2] >= q[0] * q[0] + q[1] * q[1]) begin
+        continue;
+      end
+      stimulus::unit_normal(real'(-q[0]), real'(-q[1]), real'(-q[2]), 0.3, n[0], n[1], n[2]);
+      word = stimulus::surfel_word(q[0], q[1], q[2], n[0], n[1], n[2]);
+      p = project(word);
+      clash = 1'b0;
+      foreach (sorted[i]) begin
+        if (sorted[i] - p.elevation < 2 && p.elevation - sorted[i] < 2) begin
+          clash = 1'b1;
+        end
+      end
+      if (clash || p.elevation > (1 << 20) - 3) begin
+        if (count < CHOSEN) begin
+          fail($sformatf("edge probes: chosen surfel %0d repeats an elevation or lies too high", count));
+          count++;
+        end
+        continue;
+      end
+      position = 0;
+      while (position < sorted.size() && sorted[position] < p.elevation) begin
+        position++;
+      end
+      sorted.insert(position, p.elevation);
+      tile.push_back(word);
+      count++;
+    end
+
+    // edges E and E + 1 for every probe, between the lowest and highest legal values
+    edges[0] = -(1 << 20);
+    for (int k = 0; k < PROBES; k++) begin
+      edges[2 * k + 1] = sorted[k];
+      edges[2 * k + 2] = sorted[k] + 1;
+    end
+    edges[ROWS - 1] = (1 << 20) - 1;
+    for (int r = 0; r < ROWS; r++) begin
+      reg_write_model(ADDR_RING + 8'(r), 32'(edges[r]));
+    end
+    reg_write_model(ADDR_RING_TOP, 32'h000F_FFFF);
+
+    expect_pixel("D = 0 below the sensor", tile[0], 0, 0, 1'b1);
+    for (int i = 1; i <= PROBES; i++) begin
+      p = project(tile[i]);
+      if (p.outside || p.row % 2 != 1 || edges[p.row] != p.elevation) begin
+        fail($sformatf("edge probes: surfel %0d at elevation %0d projects to row %0d outside %0b", i, p.elevation, p.row, p.outside));
+      end
+    end
+    run_tile();
+    check_results();
   endtask
 
   task automatic test_token();
@@ -1663,6 +1769,7 @@ module saluzzo_icp_tb;
     reg_write_model(ADDR_HUBER_K, 32'h0000_0077);
     @(negedge clk);
     dft_test_mode = 1'b1;
+    reg_check(ADDR_HUBER_K);
     @(negedge clk);
     core_reset_assert();
     @(negedge clk);
@@ -1680,6 +1787,11 @@ module saluzzo_icp_tb;
     end
     repeat (2) @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
+
+    // the released port serves accesses while test mode is still on
+    reg_access(1'b1, ADDR_HUBER_K, 32'h0000_0155, value, done, 1'b1);
+    reg_check(ADDR_HUBER_K);
+    reg_check(ADDR_RING_TOP);
     repeat (3) @(negedge cfg_clk);
     dft_test_mode = 1'b0;
     wait_sweep();
