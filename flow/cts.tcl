@@ -162,6 +162,7 @@ proc clock_leaf_nets {root} {
   return $leaves
 }
 
+set sram_leaves {}
 foreach entry $macro_clock_pins {
   lassign $entry iterm root_name
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -181,8 +182,20 @@ foreach entry $macro_clock_pins {
     error "no leaf of $root_name for [[$iterm getInst] getName]"
   }
   $iterm connect $best
+  lappend sram_leaves $best
   puts [format "SRAM clock %s on %s, %.1f um from its nearest pin" \
     [[$iterm getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# A leaf that takes an SRAM clock pin also drives that large pin, which left the registers on it at
+# 66 ps of clock slew at TT against the 60 ps limit. Its buffer is made the strongest of the tree's.
+set sram_leaf_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach leaf [lsort -unique $sram_leaves] {
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] swapMaster $sram_leaf_buffer
+    }
+  }
 }
 
 # PORT BUDGETS FROM THE BUILT TREE

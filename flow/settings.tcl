@@ -64,8 +64,10 @@ set pin_layers_vertical {M5 M7}
 # and an east-west aspect of 1.25, unless the frozen outline is given here in um.
 set core_utilization 0.54
 set core_aspect 1.25
-set core_width_frozen {}
-set core_height_frozen {}
+# Frozen at RTL freeze: 8,783.9 um2 of cells (scan flops counted) and 19,165.8 um2 of macros at 54%
+# and 1.25, snapped to whole rows, sites and tracks
+set core_width_frozen 256.608
+set core_height_frozen 205.200
 # 2.16 um is a whole number of rows (0.27), sites (0.054) and M4/M5 tracks (0.048)
 set core_margin 2.16
 set row_height 0.27

@@ -39,12 +39,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each entering a reset synchronizer in its own clock domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers with the pins, which the tester holds during shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request_level*", "u_reg_file.acknowledge_level*"]
 reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer"
