@@ -1,6 +1,6 @@
 DESIGN = saluzzo_icp
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 export BUILD THREADS PLATFORM_DIR
 
