@@ -162,6 +162,8 @@ proc clock_leaf_nets {root} {
   return $leaves
 }
 
+# Each leaf takes one SRAM clock pin at most: four surfel banks on one leaf gave its registers 95 ps
+# of clock slew at TT, against the 60 ps limit.
 set sram_leaves {}
 foreach entry $macro_clock_pins {
   lassign $entry iterm root_name
@@ -169,6 +171,9 @@ foreach entry $macro_clock_pins {
   set best ""
   set best_distance -1
   foreach leaf [clock_leaf_nets [$block findNet $root_name]] {
+    if {$leaf in $sram_leaves} {
+      continue
+    }
     foreach leaf_pin [$leaf getITerms] {
       lassign [$leaf_pin getAvgXY] found x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
