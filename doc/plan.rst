@@ -309,6 +309,31 @@ pitch is two tracks more, a 120 nm gap. Back-to-back macros keep 0.2 um
 apart for the same reason. West and east
 pins use M4 and M6, north pins M5 and M7. Signals are routed on M1 to M7.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that first took the design through the
+whole sign-off in both modes. From then on an RTL change needs a reason
+from a report, a review finding or a failing test. The outline below is
+set from the frozen netlist and stays fixed, to match the SoC slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard-cell area of the netlist that enters the floorplan, scan
+       flops included, before taps, buffers and fill
+     - 8,783.9 um2 (52,293 cells)
+   * - macro area, four ``fakeram7_2048x39`` and four ``fakeram_256x128``
+     - 19,165.8 um2
+   * - core area at 54% starting utilization
+     - 51,759 um2, or 254.4 x 203.5 um at an aspect of 1.25
+   * - core, snapped to the placement sites and the macro row
+     - 256.608 x 205.200 um (52,656 um2, 53.1% starting utilization)
+   * - die, with a 2.16 um margin on every side
+     - 260.928 x 209.520 um (aspect 1.245)
+
 Power
 -----
 
