@@ -71,7 +71,8 @@ covers it. Bench runs are named by their ``+test`` argument.
      - major
      - Every stage through A13 does real work, cut to about 400 to 550 ps
        of slack near A0's.
-     - per-stage slack script on the placed and routed databases
+     - per-stage slack script on the placed and routed databases; still
+       open, 184.5 ps of spread in run 06 (see the runs record)
    * - R8
      - The east band was 77% full before scan and 90 to 100% after.
      - major
@@ -119,7 +120,8 @@ covers it. Bench runs are named by their ``+test`` argument.
      - The clk copy of the configuration reset comes from the cfg_clk
        synchronizer's output.
      - ``cfg_reset``: reset lengths swept from one cfg_clk cycle upward
-       during a write
+       during a write; a one-cycle reset, below the specified minimum,
+       left a wrong threshold and a stray acknowledge, reported as a note
    * - L1
      - In the first routed run the stacked surfel banks 84.024 um apart
        left a 24 nm gap, and IB1 to SB0 and IB2 to SB2 left 20 to 28 nm,

@@ -1,0 +1,88 @@
+Layout runs
+===========
+
+One row per run that decided something. Timing is at SS with 5% OCV and
+30 ps setup uncertainty. Flow figures come from the flow's own
+extraction, sign-off figures from the whole ``signoff run``. Each record
+names the commit its netlist and scripts came from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS / TNS (ps)
+     - Hold WNS (ps)
+     - Global-route overflow
+     - Router DRC
+     - Cell area (um2)
+   * - 01, interval 4
+     - before a1b5cac
+     - placement
+     - -10.6 / -37.2
+     - not taken
+     - not routed
+     - not routed
+     - not recorded
+   * - 02
+     - before a1b5cac
+     - final views
+     - -33.0 / -4,739
+     - +5.9
+     - 0
+     - 6
+     - 30,138 with macros
+   * - 03
+     - a1b5cac
+     - final views
+     - +2.1 / 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 30,092 with macros
+   * - 04
+     - 48caafb
+     - whole sign-off
+     - +18.1 / 0 (sign-off)
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 10,082 without macros (sign-off)
+   * - 05 A
+     - 48caafb, 500 ps stage margin
+     - final views
+     - -50.5 at placement
+     - not compared
+     - 0
+     - not compared
+     - not compared
+   * - 05 B
+     - 48caafb, 500 ps margin and SLVT
+     - final views
+     - not compared
+     - not compared
+     - 0
+     - not compared
+     - not compared
+   * - 06
+     - e917407
+     - whole sign-off
+     - +41.3 / 0 (sign-off), +25.2 (flow)
+     - +10.1 (sign-off), +11.1 (flow)
+     - 0
+     - 0
+     - 10,052 without macros (sign-off), 29,447 with macros (flow)
+
+Records
+-------
+
+- ``r01_sizing.rst``: association interval sizing.
+- ``r02_first_route.rst``: runs 02 and 03, the first routed layouts.
+- ``r04_first_signoff.rst``: the first whole sign-off and its clock slew
+  miss.
+- ``r05_stage_balance.rst``: two attempts at the stage balance target by
+  synthesis margin and threshold voltage.
+- ``r06_signoff.rst``: the sign-off run of the frozen RTL.
+- ``signoff.csv``: figures of the last run made with ``--record``, written
+  by the sign-off command.
