@@ -114,10 +114,7 @@ ci:
 
 # The floorplan and scan check reads the placed design and the flow's settings
 check-floorplan: $(PNR_DIR)/3_place.odb
-	@if [ -f scripts/check_floorplan.py ]; then python3 scripts/check_floorplan.py; \
-	elif [ -f scripts/check_floorplan.tcl ]; then openroad -exit -no_init -no_splash scripts/check_floorplan.tcl; \
-	elif [ -f scripts/check_floorplan.sh ]; then sh scripts/check_floorplan.sh; \
-	else echo "FAIL scripts/check_floorplan is missing, so the floorplan check did not run"; exit 1; fi
+	$(OPENROAD) scripts/check_floorplan.tcl
 
 # OWN CHECKS
 # Targets that the sign-off command does not measure: outline, threshold mix, fanout, stage balance,
