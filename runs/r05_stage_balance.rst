@@ -49,10 +49,10 @@ library for those paths (6.0% of cells became SLVT). The compute stages
 gained about 40 ps, while A13 gained more, so the spread stayed over
 250 ps.
 
-Decision: we kept the 300 ps margin with RVT and LVT. The spread is a
-matter of how much logic each stage holds, and closing it needs the
-association arithmetic re-cut so that no compute stage holds more than
-about 630 ps. The miss stands in the pending list with its figure.
+Decision: we kept the 300 ps margin with RVT and LVT. Margin and
+threshold voltage do not shorten the compute stages, so the next attempt
+was a re-cut of the association arithmetic (below). The miss stands in
+the pending list with its figure.
 
 Re-cut of the association arithmetic
 ------------------------------------
