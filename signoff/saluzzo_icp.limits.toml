@@ -99,3 +99,13 @@ max = 16
 [[goal]]
 figure = "bench_pair_latency"           # input register to output register
 max = 16
+
+# OUTLINE
+# Fixed at RTL freeze from 54% starting utilization: frozen cell area 8,783.9 um2
+# and eight macros of 19,165.8 um2 give a 51,759 um2 core, snapped to a
+# 256.608 x 205.200 um core inside a 260.928 x 209.520 um die (54,669.6 um2),
+# the SoC floorplan slot.
+[[goal]]
+figure = "die_area_um2"
+min = 54400
+max = 54950
