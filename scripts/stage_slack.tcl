@@ -106,6 +106,30 @@ if {[dict size $balanced] > 0} {
 }
 lappend lines "netlist $netlist, parasitics $spef, constraints $sdc, corner ss"
 
+# WORST PATH OF EACH STAGE
+# Written as report_checks JSON beside the table, for the breakdown into
+# logic, wire and clock arrivals.
+set paths [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : "[file rootname $table]_paths.json"}]
+file mkdir [file dirname $paths]
+set json [open $paths w]
+puts $json "\{"
+set first 1
+foreach stage [lsort -integer [dict keys $worst]] {
+  set endpoint [lindex [dict get $worst $stage] 1]
+  set part "[file rootname $paths]_A$stage.json"
+  sta::redirect_file_begin $part
+  report_checks -path_delay max -format json -to [get_pins $endpoint] -group_path_count 1
+  sta::redirect_file_end
+  set handle [open $part]
+  set text [read $handle]
+  close $handle
+  file delete $part
+  puts $json "[expr {$first ? {} : {,}}]\"A$stage\": $text"
+  set first 0
+}
+puts $json "\}"
+close $json
+
 file mkdir [file dirname $table]
 set out [open $table w]
 foreach line $lines {
