@@ -214,6 +214,9 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# STAGE SKEW
+source flow/stage_skew.tcl
+
 # REPAIR
 # Both corners are loaded, so setup is repaired at SS and hold at SS and FF.
 # Setup is repaired in the functional mode, with scan shift off as the
