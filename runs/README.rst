@@ -2,7 +2,8 @@ Layout runs
 ===========
 
 One row per run that decided something. Timing is at SS with 5% OCV and
-30 ps setup uncertainty. Flow figures come from the flow's own
+30 ps setup uncertainty. Cell area is the flow's final design area less
+the eight macros (19,165.8 um2). Flow figures come from the flow's own
 extraction, sign-off figures from the whole ``signoff run``. Each record
 names the commit its netlist and scripts came from.
 
@@ -16,7 +17,7 @@ names the commit its netlist and scripts came from.
      - Hold WNS (ps)
      - Global-route overflow
      - Router DRC
-     - Cell area (um2)
+     - Cell area without macros, flow (um2)
    * - 01, interval 4
      - before a1b5cac
      - placement
@@ -32,7 +33,7 @@ names the commit its netlist and scripts came from.
      - +5.9
      - 0
      - 6
-     - 30,138 with macros
+     - 10,972
    * - 03
      - a1b5cac
      - final views
@@ -40,7 +41,7 @@ names the commit its netlist and scripts came from.
      - +8.0 (FF)
      - 0
      - 0
-     - 30,092 with macros
+     - 10,926
    * - 04
      - 48caafb
      - whole sign-off
@@ -48,7 +49,7 @@ names the commit its netlist and scripts came from.
      - +5.7 (sign-off)
      - 0
      - 0
-     - 10,082 without macros (sign-off)
+     - not recorded (sign-off: 10,082)
    * - 05 A
      - 48caafb, 500 ps stage margin
      - final views
@@ -72,7 +73,15 @@ names the commit its netlist and scripts came from.
      - +10.1 (sign-off), +11.1 (flow)
      - 0
      - 0
-     - 10,052 without macros (sign-off), 29,447 with macros (flow)
+     - 10,281
+   * - 07, rebuild of 06
+     - e917407 flow inputs
+     - final views
+     - +25.2 (flow)
+     - +11.1 (flow)
+     - 0
+     - 0
+     - 10,281
 
 Records
 -------
@@ -84,5 +93,7 @@ Records
 - ``r05_stage_balance.rst``: two attempts at the stage balance target by
   synthesis margin and threshold voltage.
 - ``r06_signoff.rst``: the sign-off run of the frozen RTL.
+- ``r07_stage_diagnosis.rst``: the worst path of every association stage,
+  broken into clock arrivals, logic and wire, and what sets each.
 - ``signoff.csv``: figures of the last run made with ``--record``, written
   by the sign-off command.
