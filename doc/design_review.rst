@@ -117,11 +117,12 @@ covers it. Bench runs are named by their ``+test`` argument.
      - A configuration reset of two cfg_clk cycles let the released clk
        side serve the old request after the registers were reset.
      - major
-     - The clk copy of the configuration reset comes from the cfg_clk
-       synchronizer's output.
+     - The cfg_clk side holds its synchronized reset for four more cycles
+       and the clk copy comes from that held reset. The acknowledge rises
+       only while the host still holds its request, so an access abandoned
+       with the reset is not acknowledged to the next one.
      - ``cfg_reset``: reset lengths swept from one cfg_clk cycle upward
-       during a write; a one-cycle reset, below the specified minimum,
-       left a wrong threshold and a stray acknowledge, reported as a note
+       during a write, with no minimum length
    * - L1
      - In the first routed run the stacked surfel banks 84.024 um apart
        left a 24 nm gap, and IB1 to SB0 and IB2 to SB2 left 20 to 28 nm,

@@ -56,8 +56,10 @@ Clocks and resets
 
 - ``clk`` at 1.0 GHz and ``cfg_clk`` at 250 MHz, asynchronous. The block
   builds its own clock trees; its Liberty gives the insertion delay.
-- Both resets are synchronized inside. Hold each low for at least four
-  cycles of its clock.
+- Both resets are synchronized inside. Hold ``rst_n`` low for at least
+  four ``clk`` cycles. ``cfg_rst_n`` has no minimum, and after a pulse of
+  fewer than four ``cfg_clk`` cycles the host waits for ``reg_ack`` low
+  before its first request.
 - Map fusion counts records from the block's core reset, so it resets its
   record matcher with ``rst_n``.
 - The point processor resets its tile sequencing with ``rst_n``, resends

@@ -577,8 +577,28 @@ Resets
 ------
 
 Both resets are synchronized in their own domain and then used as
-synchronous resets. Each must be held low for at least four cycles of its
-own clock. In test mode the synchronizers are bypassed by the pins.
+synchronous resets. A low level reaches the registers at the third rising
+edge of the domain's clock after the pin falls, or the fourth if the first
+capture is lost to metastability. In test mode the synchronizers are
+bypassed by the pins.
+
+``rst_n`` must be held low for at least four ``clk`` cycles. One
+synchronized cycle resets the whole core, but until the reset arrives the
+outputs keep running, and a shorter pulse can leave ``surfel_ready``,
+``map_ready`` or ``pair_valid`` active after the release, where the point
+processor and map fusion, reset by the same pin, would take them for the
+new run.
+
+``cfg_rst_n`` has no minimum length. Every low level that its synchronizer
+captures resets the configuration side completely, and the reset is then
+held for four more ``cfg_clk`` cycles, so a one-cycle pulse keeps the
+``cfg_clk`` side in reset for five cycles (20 ns). The ``clk`` copy is
+taken from the held reset, so the ``clk`` side is reset for four
+``cfg_clk`` cycles or more, which is 16 ``clk`` cycles. A ``reg_ack`` that
+is already high when the pin falls, or still unknown after power-up, is
+lowered only when the reset reaches the port, so after a pulse of fewer
+than four cycles the host waits for ``reg_ack`` low before its first
+request, as it does between requests.
 
 Core reset alone (``rst_n``):
 
@@ -599,13 +619,17 @@ Configuration reset alone (``cfg_rst_n``):
 
 - clears the request, address and data registers on ``cfg_clk`` and
   lowers ``reg_ack``;
-- reaches ``clk`` through the synchronized ``cfg_clk`` reset, so the
-  ``clk`` side is released only after the ``cfg_clk`` side has been
-  released and the request level is already low. An access that the core
-  side has not yet performed is abandoned; none is performed, or repeated,
-  after the release without a new request. A request level that is still
-  high when the reset ends is ignored until the host has lowered it, so the
-  host lowers ``reg_req`` and raises it again to retry;
+- reaches ``clk`` through the held ``cfg_clk`` reset, so the ``clk`` side
+  is released only after the ``cfg_clk`` side has been released and the
+  request level is already low, and the ``cfg_clk`` side starts a new
+  access only after it has seen the reset acknowledge level of the ``clk``
+  side. An access that the core side has not yet performed is abandoned;
+  none is performed, or repeated, after the release without a new request.
+  An access that the host abandons by lowering ``reg_req`` with the reset
+  is not acknowledged from then on. A request level that is still high when the pin
+  is released is ignored until the host has lowered it, so the host lowers
+  ``reg_req`` and raises it again to retry. A request raised after the
+  release is served once the held reset ends;
 - resets the configuration registers to their reset values. It does not
   touch the core's phases, pipelines, counters or results.
 

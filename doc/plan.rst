@@ -242,10 +242,12 @@ handshake and the configuration reset:
    * - synchronized configuration reset, cfg_clk to clk
      - ``reset_sync``
 
-The clk copy of the configuration reset is taken from the cfg_clk
-synchronizer's output. It is therefore released only after the cfg_clk
-side has cleared its request level, and a short configuration reset can
-not let an old request be served after the registers were reset. Every
+The cfg_clk side holds its synchronized reset for four more cycles, and
+the clk copy is taken from that held reset, a single register. The clk side
+is therefore reset for 16 cycles or more even after a one-cycle pulse, and
+released only after the cfg_clk side has cleared its request level and seen
+the cleared acknowledge level, so a short configuration reset can not let
+an old request be served after the registers were reset. Every
 path between the clocks is bounded at 1.0 ns.
 
 Clock gating is used throughout: every register group with an enable sits

@@ -23,7 +23,10 @@ module reg_port (
   input  logic [31:0] read_data         // held while acknowledge_level is high
 );
 
-  logic rst;
+  localparam int RESET_HOLD = 4;        // cfg_clk cycles the reset stays on after the pin level
+
+  logic reset_captured;                 // synchronized pin level
+  logic rst;                            // configuration reset of this side
   logic request_in;
   logic acknowledge_seen;
   logic hold_enable;
@@ -37,14 +40,35 @@ module reg_port (
     .clk       (cfg_clk),
     .rst_n_in  (cfg_rst_n),
     .test_mode (dft_test_mode),
-    .rst       (rst)
+    .rst       (reset_captured)
   );
 
-  assign cfg_side_reset = rst;
+  // Reset hold
+  // The reset stays on for RESET_HOLD cycles after the synchronized pin level falls, so that even a
+  // pulse of one cycle resets the clk side and its acknowledge is seen low here before the port
+  // restarts. The clk copy is the hold register alone, so that a single flop drives the crossing.
+  // Test mode passes the pin straight through, as the synchronizer does.
+  logic [$clog2(RESET_HOLD)-1:0] reset_count;
+  logic                          reset_hold;
+
+  always_ff @(posedge cfg_clk) begin
+    if (reset_captured) begin
+      reset_count <= $bits(reset_count)'(RESET_HOLD - 1);
+    end else if (reset_count != '0) begin
+      reset_count <= reset_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    reset_hold <= reset_captured | (reset_count != '0);
+  end
+
+  assign rst            = reset_captured | (reset_hold & ~dft_test_mode);
+  assign cfg_side_reset = dft_test_mode ? reset_captured : reset_hold;
 
   // INPUT REGISTERS
   // The request passes two flops that take no reset, so that it lines up with the
-  // configuration reset, which the synchronizer delays by two cycles.
+  // captured reset pin level, which the synchronizer delays by two cycles.
   logic request_delayed;
 
   always_ff @(posedge cfg_clk) begin
@@ -87,14 +111,15 @@ module reg_port (
   // REQUEST LEVEL
   // A request that was high while the reset pin was low is abandoned, and the next one
   // starts only after the request has been seen low. A request raised after the pin is
-  // released is served, even while the synchronized reset is still on. A new request
-  // also waits for the core's acknowledge to be seen low.
+  // released is served once the held reset ends, so the abandon test uses the captured
+  // pin level, which lines up with the delayed request. A new request also waits for the
+  // core's acknowledge to be seen low.
   logic request_armed;
 
   always_ff @(posedge cfg_clk) begin
     if (~request_delayed) begin
       request_armed <= 1'b1;
-    end else if (rst) begin
+    end else if (reset_captured) begin
       request_armed <= 1'b0;
     end
   end
@@ -108,13 +133,17 @@ module reg_port (
   end
 
   // ACKNOWLEDGE AND READ DATA
+  // The port runs on for two cycles after the pin falls, until the synchronizer output
+  // arrives, and a pin pulse of one cycle ends before that. An acknowledge therefore rises
+  // only if the host has held its request in this cycle and the one before, so that an
+  // access abandoned with the reset is not acknowledged to the next request.
   assign capture = request_level & acknowledge_seen & ~reg_ack;
 
   always_ff @(posedge cfg_clk) begin
     if (rst) begin
       reg_ack <= 1'b0;
     end else begin
-      reg_ack <= request_level & acknowledge_seen;
+      reg_ack <= request_level & acknowledge_seen & (reg_ack | (reg_req & request_in));
     end
   end
 

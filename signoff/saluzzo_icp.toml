@@ -45,8 +45,8 @@ reason = "request and acknowledge levels of the four-phase register handshake, e
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.u_reset_sync.stage2*"]
-reason = "the cfg_clk copy of the configuration reset enters its own reset synchronizer on clk"
+from = ["u_reg_port.reset_hold*"]
+reason = "the held configuration reset, a single cfg_clk flop, enters its own reset synchronizer on clk"
 
 [[crossing]]
 scheme = "qualified"

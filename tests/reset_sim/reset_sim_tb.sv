@@ -67,7 +67,7 @@ module reset_sim_tb;
   end
 
   // RESET PULSES
-  // Each pin is low for the minimum of four cycles of its own clock, counted from time 0.
+  // Each pin is low for four cycles of its own clock, counted from time 0, the minimum for rst_n.
   // A plusarg can shorten a pulse, down to 0 for a pin that is never asserted.
   int core_reset_cycles = 4;
   int cfg_reset_cycles = 4;
