@@ -24,7 +24,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export SYNTH_DIR RTL_FILES
 
-.PHONY: all synth floorplan place place-check cts route eco final views lec early check-floorplan check-outline check-vt check-fanout stage-slack check-cases reset-sim scan-sim sim-cases own-checks ci signoff clean FORCE
+.PHONY: all synth floorplan place place-check cts route eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack check-views check-cases reset-sim scan-sim sim-cases own-checks ci signoff clean FORCE
 all: final
 
 # STAMPS
@@ -94,8 +94,17 @@ final: $(PNR_DIR)/7_final.odb
 $(PNR_DIR)/7_final.odb: $(STAMP_DIR)/final.stamp
 	$(call pnr,$(LOG_DIR)/7_final.log,flow/final.tcl) > /dev/null
 
-# Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) come out of the final stage
+# Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC by mode) come out of the final stage, and the
+# stage slack table from the routed design. An open stage balance (exit 3) still writes the table.
 views: final
+	$(OPENROAD) scripts/stage_slack.tcl || [ $$? -eq 3 ]
+
+# The layout picture and the routing picture, copied to doc/ for the README
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+pictures: $(PNR_DIR)/7_final.odb
+	$(PYTHON) scripts/draw_layout.py --def $(PNR_DIR)/7_final.def $(LEFS) --top $(DESIGN) --out $(BUILD)/views/$(DESIGN)_layout.png
+	cp $(BUILD)/views/$(DESIGN)_layout.png doc/layout.png
+	cp $(BUILD)/views/$(DESIGN).png doc/layout_routing.png
 
 # CHECKS
 # Equivalence of the last placed netlist with the RTL
@@ -118,7 +127,8 @@ check-floorplan: $(PNR_DIR)/3_place.odb
 
 # OWN CHECKS
 # Targets that the sign-off command does not measure: outline, threshold mix, fanout, stage balance,
-# the four-state reset run and the scan shift run, each with a bad input that must fail.
+# the timing views against the routed design, the four-state reset run and the scan shift run, each
+# with a bad input that must fail.
 LEFS = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_2048x39 fakeram_256x128,--lef $(PLATFORM_DIR)/lef/$(lef).lef)
 OPENROAD = openroad -exit -no_init -no_splash
 SIM_DIR = $(BUILD)/sim
@@ -134,6 +144,9 @@ check-fanout: $(PNR_DIR)/3_place.odb
 
 stage-slack: $(PNR_DIR)/7_final.odb
 	$(OPENROAD) scripts/stage_slack.tcl
+
+check-views: $(PNR_DIR)/7_final.odb
+	$(OPENROAD) scripts/check_views.tcl
 
 check-cases:
 	sh scripts/test_checks.sh
@@ -152,7 +165,7 @@ sim-cases:
 	! $(SCAN_SIM) $(SIM_DIR)/case_scan tests/cases/scan_tiny.v tests/cases/scan_tiny_chains.tsv
 	! $(SCAN_SIM) $(SIM_DIR)/case_short tests/cases/scan_tiny.v tests/cases/scan_tiny_short.tsv
 
-own-checks: check-floorplan check-outline check-fanout check-vt stage-slack reset-sim scan-sim check-cases sim-cases
+own-checks: check-floorplan check-outline check-fanout check-vt stage-slack check-views reset-sim scan-sim check-cases sim-cases
 
 # The whole sign-off: every stage to the final views, the sign-off command, then the own checks.
 # Each step runs even when one before it failed, and the target fails if any did.

@@ -25,17 +25,44 @@ Hand-off views
      - ``saluzzo_icp_ss.lib``, ``saluzzo_icp_tt.lib``, ``saluzzo_icp_ff.lib``
    * - Netlist, scan stitched
      - ``saluzzo_icp.v``
-   * - Parasitics per corner
-     - ``saluzzo_icp_ss.spef``, ``saluzzo_icp_tt.spef``, ``saluzzo_icp_ff.spef``
-   * - Constraints of the block
-     - ``saluzzo_icp.sdc``
+   * - Parasitics, one extraction for every corner
+     - ``saluzzo_icp_nominal_rc.spef``
+   * - Constraints, functional mode and scan shift
+     - ``saluzzo_icp.func.sdc``, ``saluzzo_icp.shift.sdc``
    * - Per-stage slack of the association pipeline
      - ``saluzzo_icp_stage_slack.txt``
 
-The Liberty views are written one corner to a session, from constraints
-without the driving cells, so that the clock-to-output of the fast view is
-the fast corner's own. The SRAMs have a typical timing view only; every
-figure through them is an estimate and carries a 10% derate.
+The kit's extraction rules hold a single RC model, so the block is
+extracted once and the SPEF is named for that model rather than for a
+corner. Each Liberty view is written from it in a session that loads only
+its own corner, and from constraints without the driving cells, so that
+the clock-to-output of the fast view is the fast corner's own. The SRAMs
+have a typical timing view only. Every figure through them is an estimate
+and carries a 10% derate.
+
+The two SDC files are the block's constraints as the routed design
+resolves them. Port delays count from the mean clock arrival at the
+registers, so they name a register clock pin inside the block.
+
+``make check-views`` compares each Liberty view with the routed design at
+the same corner. Both are timed with the functional mode's clocks,
+derates, drivers and loads, and with zero port delays on the clock port.
+The figures are setup and hold at the block's inputs, clock-to-output at
+its outputs, and insertion delay, minimum period and pulse width at the
+clock pins. A view passes when every figure is within 10 ps of the routed
+one.
+
+In the build of commit 4f68e58 with four threads, every port figure agreed
+within 2.6 ps at SS, TT and FF, but the check fails on the clock pins:
+
+- Pulse width. The views ask for 59 to 71 ps more pulse width on ``clk``
+  than the routed design, and 9 to 33 ps more on ``cfg_clk``, at every
+  corner. The views are pessimistic here and leave the top margin.
+- Insertion. The views' clock tree paths carry no derate, so on ``clk``
+  the latest insertion is 10 to 18 ps under the derated routed figure.
+  The top's clock tree must allow for the routed figure.
+- Minimum period at SS. The views give 12.3 ps (``clk``) and 10.4 ps
+  (``cfg_clk``) more than OpenROAD's timing of the same netlist and SPEF.
 
 Physical
 --------

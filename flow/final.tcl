@@ -3,6 +3,9 @@ source flow/settings.tcl
 set views $build/views
 file mkdir $views
 
+# The kit's extraction rules hold one RC model, so one SPEF named for it serves every corner.
+set spef_view $views/${design}_nominal_rc.spef
+
 # The hand-off Liberty counts no driving cell at the clock port, because
 # write_timing_model would add its delay to every arc. Each corner gets a
 # session of its own, or the fast view takes the slow clock-to-output.
@@ -16,11 +19,26 @@ if {[info exists ::env(VIEW_CORNER)]} {
   set ::clock_tree_built 1
   read_sdc $view_sdc
   set_propagated_clock [all_clocks]
-  read_spef $pnr_dir/7_final.spef
+  read_spef $spef_view
 
   # The model holds the tree's own latency and none from outside the block.
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+  exit
+}
+
+# CONSTRAINTS SESSION OF ONE MODE
+# The port delays count from the mean clock arrival, so the mode's SDC is
+# read against the routed tree and its parasitics and written out resolved.
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  load_views ss
+  read_db $pnr_dir/7_final.odb
+  read_spef $spef_view
+  set ::clock_tree_built 1
+  read_sdc [set sdc_$mode]
+  set_propagated_clock [all_clocks]
+  write_sdc $views/$design.$mode.sdc
   exit
 }
 
@@ -69,15 +87,15 @@ report_clock_skew
 report_design_area
 
 # HAND-OFF VIEWS
-# The kit's rules hold one RC model, so the SPEF of every corner is the
-# same extraction under the corner's name.
 set view_corners [dict keys $corner_tags]
 file copy -force $pnr_dir/7_final.v $views/$design.v
-foreach corner $view_corners {
-  file copy -force $pnr_dir/7_final.spef $views/${design}_$corner.spef
-}
-write_sdc $views/$design.sdc
+file copy -force $pnr_dir/7_final.spef $spef_view
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+# Corner-named copies of the one extraction and the single-mode SDC of
+# earlier builds are removed, so that no stale view is handed off.
+set stale [lmap corner $view_corners { string cat $views/${design}_$corner.spef }]
+file delete -- {*}$stale $views/$design.sdc
 
 set source [open $sdc_func]
 set text [string map {"\\\n" " "} [read $source]]
@@ -96,6 +114,12 @@ foreach corner $view_corners {
   exec [info nameofexecutable] -exit -no_init -threads $threads \
     -log $build/logs/7_views_$corner.log [info script] > /dev/null
   unset ::env(VIEW_CORNER)
+}
+foreach mode {func shift} {
+  set ::env(VIEW_MODE) $mode
+  exec [info nameofexecutable] -exit -no_init -threads $threads \
+    -log $build/logs/7_views_$mode.log [info script] > /dev/null
+  unset ::env(VIEW_MODE)
 }
 
 # GDS AND PICTURE

@@ -62,6 +62,7 @@ foreach cell [all_registers -cells] {
 }
 
 set failures {}
+set spread_open 0
 set lines {}
 lappend lines [format "%-6s %9s %8s %8s %12s  %s" stage registers constant untimed slack_ps worst_endpoint]
 set balanced {}
@@ -102,6 +103,7 @@ if {[dict size $balanced] > 0} {
   lappend lines [format "spread over A%s: %.1f ps, limit %.0f ps" [join $balanced_stages ", A"] $spread $spread_limit]
   if {$spread > $spread_limit} {
     lappend failures [format "stage slack spread %.1f ps over %.0f ps" $spread $spread_limit]
+    set spread_open 1
   }
 }
 lappend lines "netlist $netlist, parasitics $spef, constraints $sdc, corner ss"
@@ -141,6 +143,11 @@ foreach failure $failures {
   puts "FAIL $failure"
 }
 close $out
+
+# An open spread alone exits with 3, so that the views can keep the complete table
+if {[llength $failures] == 1 && $spread_open} {
+  exit 3
+}
 if {[llength $failures] > 0} {
   exit 1
 }

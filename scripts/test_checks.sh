@@ -1,6 +1,7 @@
 #!/bin/sh
-# Each of the project's own layout checks must fail on its bad input in
-# tests/cases, with the message that names the fault.
+# Each of the project's own layout checks must fail on its bad input, from
+# tests/cases or generated into the build folder, with the message that
+# names the fault.
 set -u
 build=${BUILD:-build}
 mkdir -p "$build/reports/check_cases"
@@ -44,5 +45,20 @@ expect_failure check_fanout "a0_flop/QN drives 40 loads" \
 expect_failure stage_slack "stage slack spread" \
   env NETLIST=tests/cases/bad_stage_slack.v SPEF=tests/cases/bad_stage_slack.spef SDC=tests/cases/bad_stage_slack.sdc \
   TABLE="$build/reports/check_cases/stage_slack.txt" $openroad scripts/stage_slack.tcl
+
+# The SS view with the clock-to-output of map_ready 50 ps late, beside the build's other views
+views=${VIEWS:-$build/views}
+bad_views="$build/reports/check_cases/views"
+mkdir -p "$bad_views"
+for view in saluzzo_icp.v saluzzo_icp_nominal_rc.spef saluzzo_icp.lef; do
+  ln -sf "$(cd "$views" && pwd)/$view" "$bad_views/$view"
+done
+if python3 scripts/shift_liberty_arc.py --pin map_ready --shift 50 "$views/saluzzo_icp_ss.lib" "$bad_views/saluzzo_icp_ss.lib"; then
+  expect_failure check_views "ss map_ready clock to output, late: .* differs by" \
+    env VIEWS="$bad_views" CORNERS=ss WORK="$build/reports/check_cases/check_views" $openroad scripts/check_views.tcl
+else
+  echo "MISS check_views has no bad view"
+  failed=1
+fi
 
 exit $failed
