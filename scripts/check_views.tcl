@@ -137,20 +137,13 @@ if {[info exists ::env(CHECK_SESSION)]} {
   }
 
   # CLOCK PINS
-  # Insertion is the earliest and latest rising arrival at a sink. The
-  # minimum period is the period less the worst slack within the clock, the
-  # view's minimum_period arc or the routed design's worst internal path.
+  # The minimum period is the period less the worst slack within the clock,
+  # the view's minimum_period arc or the routed design's worst internal path.
   # Pulse width is the worst slack of each half period over the clock's sinks.
   set pulse_text [capture {report_check_types -min_pulse_width -verbose -max_count 1000000}]
   set period_text [capture {report_check_types -min_period -verbose -max_count 1000000}]
   foreach clock $clock_ports {
     set period [get_property [get_clocks $clock] period]
-    set text [capture [list report_clock_latency -clocks $clock -include_internal_latency]]
-    if {![regexp {rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency\n} $text -> early late]} {
-      fail "no rising latency of $clock in:\n$text"
-    }
-    lappend figures "$clock insertion, early" $early "$clock insertion, late" $late
-
     if {$side eq "view"} {
       set pattern "Pin: u_block/$clock\\s*\\n\\s*\[-\\d.\]+\\s+period\\s*\\n\\s*(-?\[\\d.\]+)\\s+min period"
       if {![regexp $pattern $period_text -> minimum]} {
@@ -178,6 +171,20 @@ if {[info exists ::env(CHECK_SESSION)]} {
       if {$worst eq ""} { fail "no $half pulse width check on $clock" }
       lappend figures "$clock pulse width slack, $half" $worst
     }
+  }
+
+  # INSERTION
+  # The earliest and latest rising arrival at a sink, taken last and without
+  # the derates. A view holds the tree's nominal latency, which the derates
+  # of the SoC's own timing then scale like every other arc of the block.
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  foreach clock $clock_ports {
+    set text [capture [list report_clock_latency -clocks $clock -include_internal_latency]]
+    if {![regexp {rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency\n} $text -> early late]} {
+      fail "no rising latency of $clock in:\n$text"
+    }
+    lappend figures "$clock insertion, early" $early "$clock insertion, late" $late
   }
 
   set out [open $::env(WORK)/${corner}_$side.txt w]
@@ -222,7 +229,17 @@ foreach corner $check_corners {
     set routed [dict get $values(routed) $name]
     set difference [expr {$view - $routed}]
     lappend rows [format "%-6s %-36s %10.1f %10.1f %8.1f" $corner $name $view $routed $difference]
-    if {abs($difference) > $tolerance} {
+    # A view that asks for more pulse width or a longer period than the
+    # routed design needs is safe for the SoC, so those two figures fail
+    # only on the other side.
+    if {[string match "*pulse width slack*" $name]} {
+      set excess [expr {$difference}]
+    } elseif {[string match "*minimum period" $name]} {
+      set excess [expr {-$difference}]
+    } else {
+      set excess [expr {abs($difference)}]
+    }
+    if {$excess > $tolerance} {
       lappend failures [format "%s %s: view %.1f ps, routed %.1f ps, differs by %.1f ps (tolerance %.0f ps)" \
         $corner $name $view $routed $difference $tolerance]
     }
@@ -243,4 +260,4 @@ close $out
 if {[llength $failures] > 0} {
   exit 1
 }
-puts "views agree with the routed design within $tolerance ps"
+puts "views agree with the routed design within $tolerance ps, or are stricter on pulse width and period"
