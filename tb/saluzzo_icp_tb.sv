@@ -68,6 +68,10 @@ module saluzzo_icp_tb;
   localparam longint WATCHDOG_CYCLES = 500_000;
   localparam int REG_TIMEOUT_CYCLES = 1200;      // cfg_clk cycles, covers a sweep
   localparam int MAX_MESSAGES = 40;
+  localparam int RESET_CAPTURE_CYCLES = 4;       // pin falling to the synchronized reset acting, own clock
+  localparam int CONFIG_WORDS = 4 + ROWS;        // NORMAL_COS, DIST_SQ, HUBER_K, RING_TOP, RING[0..63]
+
+  typedef logic [31:0] config_t [CONFIG_WORDS];
 
   typedef struct {
     longint cycle;
@@ -84,8 +88,6 @@ module saluzzo_icp_tb;
   string test_name;
   int seed;
   int errors;
-  int notes;
-  bit below_minimum;       // reset shorter than its specified minimum
   longint cycle;
   bit checking;
   bit cfg_checking;
@@ -99,6 +101,8 @@ module saluzzo_icp_tb;
   longint reset_assert_cycle;
   longint reset_release_cycle;
   longint reset_window_end;
+  bit records_to_drop;                  // records in flight when the core reset acts
+  bit quiet_reported;
   bit sweep_seen;
 
   // render and association measurements
@@ -112,6 +116,7 @@ module saluzzo_icp_tb;
   longint first_pixel_cycle;
   longint last_record_cycle;
   int latency_seen;
+  bit latency_reported;                 // the specified latency is reported once, the rest must match the first
   int records_seen;
 
   // driver controls
@@ -135,13 +140,7 @@ module saluzzo_icp_tb;
   localparam int PROFILE_SATURATE = 2;
 
   // REPORTING
-  // A mismatch after a reset shorter than the minimum is reported and not counted.
   function automatic void fail(string message);
-    if (below_minimum) begin
-      notes++;
-      $display("NOTE cycle %0d, reset below its minimum length: %s", cycle, message);
-      return;
-    end
     errors++;
     if (errors <= MAX_MESSAGES) begin
       $display("ERROR cycle %0d: %s", cycle, message);
@@ -207,22 +206,34 @@ module saluzzo_icp_tb;
     expected_t head;
     logic [63:0] record;
     bit in_window;
+    bit in_grace;
 
     in_window = core_in_reset || (cycle <= reset_window_end);
+    in_grace = (cycle < reset_assert_cycle + RESET_CAPTURE_CYCLES);
+
+    // a record may still leave before the synchronized reset acts, none after
+    if (records_to_drop && !in_grace) begin
+      expected.delete();
+      records_to_drop = 1'b0;
+    end
 
     if ($isunknown(surfel_ready) || $isunknown(map_ready) || $isunknown(pair_valid)) begin
       fail($sformatf("unknown control output: surfel_ready %b map_ready %b pair_valid %b", surfel_ready, map_ready, pair_valid));
     end
 
-    // quiet outputs while the core is held in reset
-    if (core_in_reset && cycle >= reset_assert_cycle + 4) begin
-      if (surfel_ready !== 1'b0 || map_ready !== 1'b0) begin
+    // quiet outputs from the reset until the sweep can have ended
+    if (!in_grace && !quiet_reported) begin
+      if (core_in_reset && (surfel_ready !== 1'b0 || map_ready !== 1'b0)) begin
+        quiet_reported = 1'b1;
         fail("surfel_ready or map_ready high during core reset");
+      end else if (map_ready !== 1'b0 && cycle < reset_release_cycle + SWEEP_CYCLES) begin
+        quiet_reported = 1'b1;
+        fail($sformatf("map_ready high %0d cycles after the core reset, before the sweep could end", cycle - reset_release_cycle));
       end
     end
 
     // phase tracking from map_ready
-    if (!core_in_reset && map_ready === 1'b1 && map_ready_seen !== 1'b1) begin
+    if (!core_in_reset && !in_grace && map_ready === 1'b1 && map_ready_seen !== 1'b1) begin
       if (!last_taken) begin
         fail("map_ready rose before the tile's last surfel was taken");
       end
@@ -249,7 +260,7 @@ module saluzzo_icp_tb;
     end
 
     // surfel_ready only in render, only until surfel_last
-    if (surfel_ready === 1'b1 && !core_in_reset) begin
+    if (surfel_ready === 1'b1 && !core_in_reset && !in_grace) begin
       if (!sweep_seen) begin
         sweep_seen = 1'b1;
         if (cycle < reset_release_cycle + SWEEP_CYCLES) begin
@@ -278,7 +289,8 @@ module saluzzo_icp_tb;
             fail($sformatf("record latency %0d, earlier records %0d", cycle - head.cycle - 1, latency_seen));
           end
         end
-        if (int'(cycle - head.cycle - 1) != PAIR_LATENCY) begin
+        if (int'(cycle - head.cycle - 1) != PAIR_LATENCY && !latency_reported) begin
+          latency_reported = 1'b1;
           fail($sformatf("record latency %0d cycles from input to output register, specified %0d", cycle - head.cycle - 1, PAIR_LATENCY));
         end
         if (pair_data !== head.record) begin
@@ -288,7 +300,7 @@ module saluzzo_icp_tb;
         last_record_cycle = cycle;
       end
     end
-    if (!in_window && expected.size() > 0 && cycle > expected[0].cycle + 1 + 16) begin
+    if (!in_window && expected.size() > 0 && cycle > expected[0].cycle + 1 + PAIR_LATENCY + 4) begin
       head = expected.pop_front();
       fail($sformatf("record missing for the pixel taken in cycle %0d: %s", head.cycle, describe(head.record)));
     end
@@ -618,6 +630,8 @@ module saluzzo_icp_tb;
     rst_n = 1'b0;
     core_in_reset = 1'b1;
     reset_assert_cycle = cycle;
+    records_to_drop = 1'b1;
+    quiet_reported = 1'b0;
     surfel_abort = 1'b1;
     surfel_valid = 1'b0;
     surfel_last = 1'b0;
@@ -627,7 +641,6 @@ module saluzzo_icp_tb;
 
   task automatic core_reset_release();
     rst_n = 1'b1;
-    expected.delete();
     pending.delete();
     reset_release_cycle = cycle;
     reset_window_end = cycle + 4;
@@ -827,6 +840,53 @@ module saluzzo_icp_tb;
     end
   endtask
 
+  // CONFIGURATION SNAPSHOTS
+  function automatic logic [7:0] config_address(int k);
+    return (k < 4) ? ADDR_NORMAL_COS + 8'(k) : ADDR_RING + 8'(k - 4);
+  endfunction
+
+  function automatic void model_config(output config_t words);
+    for (int k = 0; k < CONFIG_WORDS; k++) begin
+      words[k] = read_register(config_address(k));
+    end
+  endfunction
+
+  function automatic void load_model_config(config_t words);
+    for (int k = 0; k < CONFIG_WORDS; k++) begin
+      write_register(config_address(k), words[k]);
+    end
+  endfunction
+
+  function automatic void reset_config_words(output config_t words);
+    config_t held;
+    model_config(held);
+    config_reset();
+    model_config(words);
+    load_model_config(held);
+  endfunction
+
+  task automatic read_config(output config_t words);
+    for (int k = 0; k < CONFIG_WORDS; k++) begin
+      reg_read(config_address(k), words[k]);
+    end
+  endtask
+
+  // Number of words that differ, with the first of them described
+  function automatic int config_mismatches(config_t seen, config_t want, output string first);
+    int count;
+    count = 0;
+    first = "";
+    for (int k = 0; k < CONFIG_WORDS; k++) begin
+      if (seen[k] !== want[k]) begin
+        if (count == 0) begin
+          first = $sformatf("register 0x%02h read 0x%08h, expected 0x%08h", config_address(k), seen[k], want[k]);
+        end
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // MODEL SELF-CHECK
   // Hand-worked cases, run before the design is started.
   function automatic void expect_value(string name, longint got, longint want);
@@ -965,9 +1025,6 @@ module saluzzo_icp_tb;
   endtask
 
   task automatic finish_run();
-    if (notes > 0) begin
-      $display("%0d notes after resets below their minimum length", notes);
-    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1637,6 +1694,401 @@ module saluzzo_icp_tb;
     end
   endtask
 
+  // CORE RESET TRIALS
+  // Early pixels stream and a register access is in flight until rst_n falls, just before a rising
+  // edge of clk (clock_edge 0), just after one (1) or on a falling edge (2), one to four clk cycles
+  // after a falling edge of cfg_clk. A pulse shorter than one clk cycle may be missed by the
+  // synchronizer, and then it must change nothing at all.
+  task automatic core_reset_trial(int trial, real length, int clock_edge);
+    config_t seen;
+    config_t want;
+    string first;
+    string label;
+    logic [7:0] target;
+    logic [31:0] value;
+    logic [31:0] read_value;
+    logic [31:0] conflicts_before;
+    logic [31:0] conflicts_after;
+    longint fall_cycle;
+    real margin;
+    bit required;
+    bit effect;
+    bit stop;
+    bit done;
+    int delay;
+    int count;
+
+    required = (length >= 1.0);
+    delay = (trial * 7) % 40;
+    margin = 0.1 * period_ns;
+    label = $sformatf("core reset of %0.1f cycles (trial %0d, edge %0d, %0d cycles after the request)", length, trial, clock_edge, delay);
+
+    wait_sweep();
+    clear_status(32'h4);
+    reg_read(ADDR_CONFLICTS, conflicts_before);
+    target = config_address((trial * 5) % CONFIG_WORDS);
+    value = 32'h0000_0400 + 32'(trial * 16);
+
+    // the phase against cfg_clk moves by one clk cycle per trial
+    @(negedge cfg_clk);
+    clk_cycles(1 + trial % 4);
+    stop = 1'b0;
+    effect = required;
+    fork
+      begin
+        if (trial % 2 == 0) begin
+          reg_access(1'b1, target, value, read_value, done, 1'b1);
+        end else begin
+          reg_access(1'b0, target, 32'h0, read_value, done, 1'b1, 1'b1);
+        end
+        if (!done) begin
+          fail($sformatf("%s: the access in flight was not completed", label));
+        end
+      end
+      begin
+        @(negedge clk);
+        while (!stop) begin
+          drive_pixel(1'b0, {$urandom, 16'($urandom)}, {4'($urandom), $urandom});
+          pixel_idle(interval + 1);
+        end
+      end
+      begin
+        clk_cycles(delay);
+        if (clock_edge == 0) begin
+          #(0.5 * period_ns - margin);
+        end else if (clock_edge == 1) begin
+          #(0.5 * period_ns + margin);
+        end
+        stop = 1'b1;
+        if (required) begin
+          core_reset_assert();
+          #(length * period_ns);
+          core_reset_release();
+        end else begin
+          fall_cycle = cycle;
+          reset_window_end = cycle + RESET_CAPTURE_CYCLES + 4;
+          rst_n = 1'b0;
+          #(length * period_ns);
+          rst_n = 1'b1;
+          clk_cycles(RESET_CAPTURE_CYCLES + 2);
+
+          // the core was rendering with an empty queue, so surfel_ready shows whether the reset acted
+          effect = (surfel_ready === 1'b0);
+          if (effect) begin
+            if (last_record_cycle >= fall_cycle + RESET_CAPTURE_CYCLES) begin
+              fail($sformatf("%s: record %0d cycles after rst_n fell, after the reset had acted", label, last_record_cycle - fall_cycle));
+            end
+            core_reset();
+            pending.delete();
+            expected.delete();
+            reset_assert_cycle = fall_cycle;
+            reset_release_cycle = fall_cycle;
+            quiet_reported = 1'b0;
+            sweep_seen = 1'b0;
+            map_ready_seen = 1'b0;
+            first_surfel_taken = 1'b0;
+            render_done = 1'b0;
+          end
+          $display("%0s: %0s", label, effect ? "taken as a reset" : "missed by the synchronizer");
+        end
+      end
+    join
+
+    // a missed pulse starts no sweep later either
+    if (effect) begin
+      wait_sweep();
+    end else begin
+      for (int c = 0; c < SWEEP_CYCLES + 64; c++) begin
+        @(negedge clk);
+        if (surfel_ready !== 1'b1) begin
+          fail($sformatf("%s: surfel_ready fell %0d cycles after a pulse that did not reset the core at once", label, cycle - fall_cycle));
+          break;
+        end
+      end
+    end
+    wait_records();
+
+    // core state cleared, or left as it was
+    reg_check(ADDR_STATUS);
+    check_counters();
+    reg_read(ADDR_CONFLICTS, conflicts_after);
+    if (effect && conflicts_after !== 32'h0 || !effect && conflicts_after !== conflicts_before) begin
+      fail($sformatf("%s: render conflicts %0d, before the reset %0d", label, conflicts_after, conflicts_before));
+    end
+    if (trial % 4 == 0 || !required) begin
+      check_results();
+    end
+
+    // configuration untouched
+    read_config(seen);
+    model_config(want);
+    count = config_mismatches(seen, want, first);
+    if (count > 0) begin
+      fail($sformatf("%s: %0d configuration registers changed, first %s", label, count, first));
+      load_model_config(seen);
+    end
+  endtask
+
+  task automatic core_reset_sweep();
+    real lengths [6];
+    int trial;
+    lengths = '{1.0, 2.0, 3.0, 4.0, 5.0, 20.0};
+    trial = 0;
+
+    // pulses shorter than a clk cycle, across a rising edge and between two
+    for (int clock_edge = 0; clock_edge < 2; clock_edge++) begin
+      core_reset_trial(trial, 0.3, clock_edge);
+      trial++;
+    end
+    foreach (lengths[i]) begin
+      for (int clock_edge = 0; clock_edge < 3; clock_edge++) begin
+        core_reset_trial(trial, lengths[i], clock_edge);
+        trial++;
+      end
+    end
+  endtask
+
+  // CONFIGURATION RESET TRIALS
+  // A write is raised, and cfg_rst_n falls some cfg_clk cycles later at an edge numbered as for
+  // the core reset but on cfg_clk. The host drops the request at the reset, or holds it past the
+  // release and then lowers it. Either way a new read follows, in the cycle of the release or after
+  // a quiet spell. A pulse shorter than one cfg_clk cycle may be missed by the synchronizer, and
+  // then the write must complete as if there had been no pulse.
+  task automatic cfg_reset_trial(int trial, real length, int clock_edge, int delay, bit hold, bit retry_at_once);
+    config_t words_before;
+    config_t reset_words;
+    config_t kept_words;
+    config_t seen;
+    string label;
+    string reset_first;
+    string kept_first;
+    logic [7:0] target;
+    logic [31:0] value;
+    logic [31:0] first_read;
+    logic [31:0] ack_data;
+    logic previous_ack;
+    logic previous_request;
+    real cfg_period;
+    real margin;
+    real fall_time;
+    bit required;
+    bit fell;
+    bit acked;
+    bit late_ack;
+    bit ack_reported;
+    bit stop;
+    bit done;
+    bit reset_outcome;
+    bit kept_outcome;
+    int target_word;
+    int after_fall;
+    int after_release;
+    int hold_cycles;
+    int reset_count;
+    int kept_count;
+
+    cfg_period = 4.0 * period_ns;
+    margin = 0.025 * cfg_period;
+    required = (length >= 1.0);
+    label = $sformatf("configuration reset of %0.1f cycles (trial %0d, edge %0d, %0d cycles after the write, request %0s)",
+                      length, trial, clock_edge, delay, hold ? "held" : "dropped");
+
+    // cfg_clk moves a quarter clk period against clk
+    cfg_slip_ns = 0.25 * period_ns;
+    repeat (2) @(negedge cfg_clk);
+
+    // every threshold and four ring rows away from their reset values
+    reg_write_model(ADDR_NORMAL_COS, 32'h0000_0500 + 32'(trial));
+    reg_write_model(ADDR_DIST_SQ, 32'h00A0_0000 + 32'(trial));
+    reg_write_model(ADDR_HUBER_K, 32'h0000_0100 + 32'(trial));
+    reg_write_model(ADDR_RING_TOP, 32'h0001_2340 + 32'(trial));
+    for (int j = 0; j < 4; j++) begin
+      reg_write_model(ADDR_RING + 8'((4 * trial + j) % ROWS), 32'h0000_1000 * 32'(j + 1) + 32'(trial));
+    end
+    model_config(words_before);
+    reset_config_words(reset_words);
+
+    target_word = (trial % 5 < 4) ? trial % 5 : 4 + (4 * trial) % ROWS;
+    target = config_address(target_word);
+    value = (target_word < 4) ? 32'h0000_0300 + 32'(trial) : 32'h0000_7700 + 32'(trial);
+
+    fell = 1'b0;
+    acked = 1'b0;
+    late_ack = 1'b0;
+    ack_reported = 1'b0;
+    stop = 1'b0;
+    after_fall = 0;
+    after_release = 0;
+    hold_cycles = required ? 1 + trial % 6 : 40;
+    ack_data = '0;
+    first_read = '0;
+    // both processes below take the fall and release times from here, so that neither waits on the other
+    @(negedge cfg_clk);
+    fall_time = $realtime + real'(delay) * cfg_period + ((clock_edge == 0) ? 0.5 * cfg_period - margin :
+                                                         (clock_edge == 1) ? 0.5 * cfg_period + margin : 0.0);
+    fork
+      // host
+      begin
+        reg_write = 1'b1;
+        reg_addr = target;
+        reg_wdata = value;
+        reg_req = 1'b1;
+        ack_expected = 1'b1;
+        previous_ack = reg_ack;
+        forever begin
+          @(negedge cfg_clk);
+          previous_request = reg_req;
+          fell = ($realtime >= fall_time - 0.001);
+          if ($realtime > fall_time + 0.001) begin
+            after_fall++;
+          end
+          if ($realtime > fall_time + length * cfg_period + 0.001) begin
+            after_release++;
+          end
+
+          // from the synchronized reset on, reg_ack stays low until a new request
+          if (fell && after_fall >= RESET_CAPTURE_CYCLES) begin
+            if (reg_ack === 1'b1 && previous_ack !== 1'b1) begin
+              late_ack = 1'b1;
+            end
+            if (required) begin
+              ack_expected = 1'b0;
+              if (reg_ack !== 1'b0 && !ack_reported) begin
+                ack_reported = 1'b1;
+                fail($sformatf("%s: reg_ack %b %0d cfg_clk cycles after cfg_rst_n fell, with no request since", label, reg_ack, after_fall));
+              end
+            end
+          end
+
+          if (reg_req === 1'b1 && reg_ack === 1'b1) begin
+            acked = 1'b1;
+            ack_data = reg_rdata;
+            reg_req = 1'b0;
+          end else if (reg_req === 1'b1 && fell && !hold) begin
+            reg_req = 1'b0;
+          end else if (reg_req === 1'b1 && fell && after_release >= hold_cycles) begin
+            reg_req = 1'b0;
+          end
+          previous_ack = reg_ack;
+          // The retry may rise in the very cycle of the release, because the pulse process
+          // and this one wake on the same edge and the release time is known from the fall.
+          if ($realtime >= fall_time + length * cfg_period - 0.001 && previous_request === 1'b0 && reg_ack === 1'b0 &&
+              (retry_at_once || after_release >= 16)) begin
+            break;
+          end
+          if (after_release > 200) begin
+            fail($sformatf("%s: reg_ack still high 200 cfg_clk cycles after the release", label));
+            break;
+          end
+        end
+
+        // a new request, at once or after a quiet spell
+        reg_access(1'b0, target, 32'h0, first_read, done, 1'b1);
+        stop = 1'b1;
+      end
+
+      // reset pulse
+      begin
+        if (fall_time > $realtime) begin
+          #(fall_time - $realtime);
+        end
+        cfg_rst_n = 1'b0;
+        #(length * cfg_period);
+        cfg_rst_n = 1'b1;
+      end
+
+      // early pixels through the core, which stays in render with an empty queue
+      begin
+        @(negedge clk);
+        while (!stop) begin
+          drive_pixel(1'b0, {$urandom, 16'($urandom)}, {4'($urandom), $urandom});
+          pixel_idle(interval + 1);
+        end
+      end
+      begin
+        while (!stop) begin
+          @(negedge clk);
+          if (surfel_ready !== 1'b1 || map_ready !== 1'b0) begin
+            fail($sformatf("%s: surfel_ready %b map_ready %b in an idle render", label, surfel_ready, map_ready));
+            break;
+          end
+        end
+      end
+    join
+    wait_records();
+
+    if (acked && ack_data !== 32'h0) begin
+      fail($sformatf("%s: reg_rdata 0x%08h with the acknowledge of the write", label, ack_data));
+    end
+
+    // every configuration register at its reset value, or with no trace of the pulse
+    read_config(seen);
+    kept_words = words_before;
+    if (acked) begin
+      kept_words[target_word] = value;
+    end
+    reset_count = config_mismatches(seen, reset_words, reset_first);
+    kept_count = config_mismatches(seen, kept_words, kept_first);
+    reset_outcome = (reset_count == 0 && first_read === reset_words[target_word] && !late_ack);
+    kept_outcome = (kept_count == 0 && first_read === kept_words[target_word] && acked);
+    if (required) begin
+      if (reset_count > 0) begin
+        fail($sformatf("%s: %0d configuration registers not at their reset values, first %s", label, reset_count, reset_first));
+      end
+      if (first_read !== reset_words[target_word]) begin
+        fail($sformatf("%s: the first read of 0x%02h after the release returned 0x%08h, reset value 0x%08h",
+                       label, target, first_read, reset_words[target_word]));
+      end
+      if (late_ack && !ack_reported) begin
+        fail($sformatf("%s: reg_ack rose after the reset with no new request", label));
+      end
+    end else begin
+      if (!reset_outcome && !kept_outcome) begin
+        fail($sformatf("%s: partial effect, write %s, first read 0x%08h, %0d registers off their reset values (first %s), %0d off the values before (first %s)",
+                       label, acked ? "acknowledged" : "not acknowledged", first_read, reset_count, reset_first, kept_count, kept_first));
+      end
+      $display("%0s: %0s", label, reset_outcome ? "taken as a reset" : kept_outcome ? "missed by the synchronizer" : "partial");
+    end
+    load_model_config(seen);
+
+    // the core went on untouched
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_EARLY);
+  endtask
+
+  task automatic cfg_reset_sweep();
+    real lengths [5];
+    int trial;
+    lengths = '{2.0, 3.0, 4.0, 5.0, 12.0};
+    trial = 0;
+
+    // pulses shorter than a cfg_clk cycle, across a rising edge and between two
+    for (int clock_edge = 0; clock_edge < 2; clock_edge++) begin
+      for (int k = 0; k < 2; k++) begin
+        cfg_reset_trial(trial, (k == 0) ? 0.3 : 0.6, clock_edge, 3 * trial, 1'b1, k[0]);
+        trial++;
+      end
+    end
+
+    // one cycle at every step of the handshake and every edge, dropping or holding the request
+    for (int delay = 0; delay < 10; delay++) begin
+      for (int clock_edge = 0; clock_edge < 3; clock_edge++) begin
+        for (int hold = 0; hold < 2; hold++) begin
+          cfg_reset_trial(trial, 1.0, clock_edge, delay, hold[0], trial[1]);
+          trial++;
+        end
+      end
+    end
+
+    // longer pulses with the edge, the step and the host behaviour rotating
+    foreach (lengths[i]) begin
+      for (int k = 0; k < 4; k++) begin
+        cfg_reset_trial(trial, lengths[i], trial % 3, (3 * k + i) % 10, trial[0], trial[1]);
+        trial++;
+      end
+    end
+  endtask
+
   task automatic test_core_reset();
     logic [127:0] saved [$];
     logic [31:0] value;
@@ -1712,6 +2164,9 @@ module saluzzo_icp_tb;
     run_tile();
     check_results();
     check_counters();
+
+    // rst_n pulses from below one clk cycle upward, across pixels and a register access
+    core_reset_sweep();
 
     // rst_n swept across a register access
     for (int step = 0; step < 70; step++) begin
@@ -1811,8 +2266,6 @@ module saluzzo_icp_tb;
   endtask
 
   task automatic test_cfg_reset();
-    logic [31:0] value;
-    bit done;
     write_ring_table(0);
     surfel_rate = 100;
     pixel_profile = PROFILE_NEAR;
@@ -1863,39 +2316,11 @@ module saluzzo_icp_tb;
     check_results();
     check_counters();
 
-    // reset lengths from one cfg_clk cycle across a write, counted from four cycles
-    for (int length = 1; length <= 7; length++) begin
-      if (length == 4) begin
-        config_reset_pulse(6);
-        host_abort = 1'b0;
-        repeat (20) @(negedge cfg_clk);
-        ack_expected = 1'b0;
-        below_minimum = 1'b0;
-      end else if (length == 1) begin
-        below_minimum = 1'b1;
-      end
-      for (int offset = 0; offset <= 4; offset++) begin
-        fork
-          reg_write_model(ADDR_HUBER_K, 32'(16'h0100 + 16'(8 * length + offset)));
-          begin
-            repeat (1 + offset) @(negedge cfg_clk);
-            config_reset_pulse(length);
-          end
-        join
-        host_abort = 1'b0;
-        // access in the first cycle after the release
-        reg_access(1'b0, ADDR_HUBER_K, 32'h0, value, done, 1'b1);
-        if (value !== 32'(HUBER_K_RESET)) begin
-          fail($sformatf("HUBER_K read 0x%08h after a configuration reset of %0d cycles, %0d cycles into a write",
-                         value, length, offset));
-        end
-        repeat (6) @(negedge cfg_clk);
-      end
-    end
-    check_configuration();
+    cfg_reset_sweep();
+    check_results();
+    check_counters();
 
-    // the core still runs a tile with the configuration written again
-    write_ring_table(0);
+    // the core runs a tile with the configuration that the last reset left
     build_spread(300);
     run_tile();
     check_results();
@@ -1921,8 +2346,6 @@ module saluzzo_icp_tb;
   // MAIN
   initial begin
     errors = 0;
-    notes = 0;
-    below_minimum = 1'b0;
     checking = 1'b0;
     cfg_checking = 1'b0;
     test_name = "workload";
@@ -1936,6 +2359,8 @@ module saluzzo_icp_tb;
     reset_assert_cycle = 0;
     reset_release_cycle = 0;
     reset_window_end = 0;
+    records_to_drop = 1'b0;
+    quiet_reported = 1'b0;
     sweep_seen = 1'b0;
     map_ready_seen = 1'b0;
     map_ready_fall_deadline = 0;
@@ -1947,6 +2372,7 @@ module saluzzo_icp_tb;
     first_pixel_cycle = 0;
     last_record_cycle = 0;
     latency_seen = -1;
+    latency_reported = 1'b0;
     records_seen = 0;
     surfel_rate = 100;
     surfel_abort = 1'b0;
