@@ -6,9 +6,11 @@ Run 07 rebuilt the signed-off layout of run 06 (flow inputs unchanged,
 path of every association stage into its parts. The stage table now
 writes each stage's worst path beside itself, and the breakdown script
 reads it. The rebuild gave a spread of 179.0 ps over A0 and A4 to A13,
-against 184.5 ps in run 06, so the layout is close to, but not the same
-as, the one signed off (A0 278.4 against 284.1 ps, A6 99.4 against
-99.6 ps).
+against 184.5 ps in run 06 (A0 278.4 against 284.1 ps, A6 99.4 against
+99.6 ps). A second rebuild at four threads gave run 06's table exactly,
+spread 184.5 ps, so run 06 was made at four threads and not at eight as
+the README said. The layout repeats at a fixed thread count and differs
+a little between counts.
 
 Routed at SS, with the 5% derates
 ---------------------------------
