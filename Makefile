@@ -24,7 +24,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export SYNTH_DIR RTL_FILES
 
-.PHONY: all synth floorplan place place-check cts route eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack check-views check-cases reset-sim scan-sim sim-cases own-checks ci signoff clean FORCE
+.PHONY: all synth floorplan place place-check cts route eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts check-views check-cases reset-sim scan-sim sim-cases own-checks ci signoff clean FORCE
 all: final
 
 # STAMPS
@@ -144,6 +144,14 @@ check-fanout: $(PNR_DIR)/3_place.odb
 
 stage-slack: $(PNR_DIR)/7_final.odb
 	$(OPENROAD) scripts/stage_slack.tcl
+
+# The same table on the placed layout with ideal clocks and after the clock tree, to judge a cut
+# before routing. Neither fails on the spread alone.
+stage-table-place: $(PNR_DIR)/3_place.odb
+	LAYOUT=$(PNR_DIR)/3_place.def IDEAL=1 TABLE=$(BUILD)/reports/stage_slack_place.txt $(OPENROAD) scripts/stage_slack.tcl || [ $$? -eq 3 ]
+
+stage-table-cts: $(PNR_DIR)/4_cts.odb
+	LAYOUT=$(PNR_DIR)/4_cts.def TABLE=$(BUILD)/reports/stage_slack_cts.txt $(OPENROAD) scripts/stage_slack.tcl || [ $$? -eq 3 ]
 
 check-views: $(PNR_DIR)/7_final.odb
 	$(OPENROAD) scripts/check_views.tcl

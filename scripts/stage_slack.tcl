@@ -4,7 +4,12 @@ set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$pnr_dir/7_
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$pnr_dir/7_final.spef"}]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : $sdc_func}]
 set table [expr {[info exists ::env(TABLE)] ? $::env(TABLE) : "$build/views/${design}_stage_slack.txt"}]
-foreach input [list $netlist $spef $sdc] {
+# A placed or clock-tree layout (DEF) instead, with placement parasitics,
+# and with ideal clocks for a placed one
+set database [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : ""}]
+set ideal [expr {[info exists ::env(IDEAL)] && $::env(IDEAL)}]
+set inputs [expr {$database eq "" ? [list $netlist $spef $sdc] : [list $database $sdc]}]
+foreach input $inputs {
   if {![file exists $input]} {
     puts "FAIL missing input $input"
     exit 1
@@ -17,14 +22,27 @@ set balanced_stages {0 4 5 6 7 8 9 10 11 12 13}
 set spread_limit 100.0
 set sram_stages {1 2 3}
 
-# SLOW CORNER, ROUTED
+# SLOW CORNER
 load_views ss
-read_verilog $netlist
-link_design $design
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-read_spef $spef
+if {$database eq ""} {
+  read_verilog $netlist
+  link_design $design
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+  set source "netlist $netlist, parasitics $spef"
+} else {
+  read_def $database
+  set ::clock_tree_built [expr {!$ideal}]
+  read_sdc $sdc
+  if {!$ideal} {
+    set_propagated_clock [all_clocks]
+  }
+  set_layer_parasitics
+  estimate_parasitics -placement
+  set source "layout $database, placement parasitics, [expr {$ideal ? {ideal} : {propagated}}] clocks"
+}
 
 # WORST SETUP SLACK OF EACH STAGE
 # A register belongs to stage K when its own name, after the instance path,
@@ -106,7 +124,7 @@ if {[dict size $balanced] > 0} {
     set spread_open 1
   }
 }
-lappend lines "netlist $netlist, parasitics $spef, constraints $sdc, corner ss"
+lappend lines "$source, constraints $sdc, corner ss"
 
 # WORST PATH OF EACH STAGE
 # Written as report_checks JSON beside the table, for the breakdown into
