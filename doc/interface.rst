@@ -334,9 +334,9 @@ Associate
 A pixel is taken in every cycle with ``pixel_valid`` 1 while the core is
 out of reset; ``pixel_valid`` is ignored while the core is in reset. Every
 pixel taken gets exactly one record. The record is captured into the output
-register 13 clock edges after the pixel is captured into the input
+register 16 clock edges after the pixel is captured into the input
 register, so a pixel on the pixel ports in cycle n has its record on
-``pair_valid`` and ``pair_data`` in cycle n + 14. Records appear in the
+``pair_valid`` and ``pair_data`` in cycle n + 17. Records appear in the
 order of their pixels.
 
 A taken pixel is classified in this order:

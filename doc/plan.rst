@@ -28,7 +28,7 @@ A tile runs in two phases that share the memories and never overlap.
 - Associate. 8,192 scan pixels arrive in raster order, at most one every
   ``ASSOC_INTERVAL`` cycles. Each reads and clears its index entry, reads
   its surfel, passes the normal and distance gates, and yields a residual,
-  a Jacobian row and a Huber weight. The record leaves 13 cycles after the
+  a Jacobian row and a Huber weight. The record leaves 16 cycles after the
   pixel's input register, and the weighted outer products go into 28
   saturating 40-bit accumulators.
 
@@ -72,13 +72,13 @@ Units
      - pixel input register (A0), pixel counter, index read, ID select
    * - ``assoc_geometry``
      - clk
-     - difference, dot products, gates, residual (A4 to A7)
+     - difference, dot products, gates, residual (A4 to A8)
    * - ``assoc_weight``
      - clk
-     - Huber divider, cross product, Jacobian rounding (A8 to A12)
+     - Huber divider, cross product, Jacobian rounding (A9 to A15)
    * - ``pair_out``
      - clk
-     - record assembly and output register (A13)
+     - record assembly and output register (A16)
    * - ``accumulate``
      - clk
      - shared multiplier lanes, 28 saturating accumulators, inlier count
@@ -111,34 +111,58 @@ named ``aK_``. The per-stage slack script finds the stages by these names.
    * - A3
      - surfel read data select and register
    * - A4
-     - d = p - q, first half of the normal dot product
+     - d = p - q and q - p, -n_p, Booth digits of nq
    * - A5
-     - normal gate, residual and squared-distance partial products
+     - residual rows, three carry-save levels, normal dot rows, two levels,
+       Booth digits of d
    * - A6
-     - residual and squared-distance sums
+     - residual rows to two, normal dot rows to three, squared-distance rows
+       against ``DIST_SQ``, two levels
    * - A7
-     - residual shift and saturation, magnitude, distance gate
-   * - A8, A9
-     - Huber compare, divider steps 1 to 4, inlier
+     - residual sum, normal gate, distance rows to four
+   * - A8
+     - residual shift, saturation and magnitude, distance rows to two and
+       the carry out of their lower 24 bits
+   * - A9
+     - distance gate, Huber compare, divider step 1, inlier
    * - A10
-     - divider step 5, cross product partial products
+     - divider step 2
    * - A11
-     - cross product sums, rounding half up
+     - divider step 3, Booth digits of nq for the cross product
    * - A12
-     - divider steps 6 and 7, weight select, Jacobian saturation
+     - divider step 4, cross product rows, two levels
    * - A13
+     - divider step 5, cross product rows to two
+   * - A14
+     - divider step 6, cross product sum, rounding half up
+   * - A15
+     - divider step 7 (sign only), weight select, Jacobian saturation
+   * - A16
      - record masking and pair output register
 
-The latency is 13 cycles for every pixel, three under the limit of 16.
-The stage-balance target asks every stage outside the SRAM reads (A0 and
-A4 to A13) to end within 100 ps of the others in routed setup slack. A0 is
-set by the 400 ps input budget, at about 490 ps of slack, so the compute
-stages are cut to carry about 400 to 500 ps of logic each rather than to
-fill the period.
+The latency is 16 cycles for every pixel, the limit. The stage-balance
+target asks every stage outside the SRAM reads (A0 and A4 to A16) to end
+within 100 ps of the others in routed setup slack. A0 is set by the 400 ps
+input budget, so the compute stages are cut to carry about 500 ps of logic
+each at SS rather than to fill the period.
 
-The accumulator branch leaves after the weight and does not count in the
-latency. With ``ASSOC_INTERVAL`` = I, ceil(28 / I) multiplier lanes each
-serve I terms per pixel.
+- Products are formed as radix-4 Booth rows and added in carry-save form,
+  at most three levels of full adders per stage, with one carry-propagate
+  adder at the end of each sum.
+- Rows do not carry their sign extension. Each row's sign bit is flipped
+  and one constant per sum takes the difference.
+- The divider is non-restoring, one step per stage. The sign of each
+  partial remainder is the quotient bit that restoring division gives.
+- Synthesis spends spare time on area, so it holds a 520 ps margin on the
+  data inputs of the stage registers.
+
+The thresholds are copied into registers inside the datapath next to their
+comparators. Software writes them between tiles, so the copy being one
+cycle late changes no result.
+
+The accumulator branch leaves after A15, where the weight is complete, and
+does not count in the latency. With ``ASSOC_INTERVAL`` = I,
+ceil(28 / I) multiplier lanes each serve I terms per pixel.
 
 Render pipeline
 ---------------

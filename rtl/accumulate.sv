@@ -6,12 +6,12 @@ module accumulate #(
   input  logic          rst,
   input  logic          dft_scan_en,
 
-  input  logic          a12_valid,
-  input  logic          a12_last,
-  input  logic          a12_inlier,
-  input  logic [15:0]   a12_residual,
-  input  logic [7:0]    a12_weight,
-  input  logic [71:0]   a12_jacobian,
+  input  logic          a15_valid,
+  input  logic          a15_last,
+  input  logic          a15_inlier,
+  input  logic [15:0]   a15_residual,
+  input  logic [7:0]    a15_weight,
+  input  logic [71:0]   a15_jacobian,
 
   output logic          acc_copy,
   output logic [1119:0] acc_result,
@@ -73,16 +73,16 @@ module accumulate #(
   logic signed [11:0] acc_operand_jacobian [6];
   logic signed [15:0] acc_operand_residual;
 
-  clock_gate u_gate_operand (.clk(clk), .enable(a12_valid & a12_inlier), .test_enable(dft_scan_en), .gated_clk(acc_operand_clk));
+  clock_gate u_gate_operand (.clk(clk), .enable(a15_valid & a15_inlier), .test_enable(dft_scan_en), .gated_clk(acc_operand_clk));
 
   always_ff @(posedge acc_operand_clk) begin
     for (int k = 0; k < 7; k++) begin
-      acc_operand_weight[k] <= a12_weight;
+      acc_operand_weight[k] <= a15_weight;
     end
     for (int i = 0; i < 6; i++) begin
-      acc_operand_jacobian[i] <= a12_jacobian[12*i +: 12];
+      acc_operand_jacobian[i] <= a15_jacobian[12*i +: 12];
     end
-    acc_operand_residual <= a12_residual;
+    acc_operand_residual <= a15_residual;
   end
 
   // WEIGHT SCALING
@@ -124,9 +124,9 @@ module accumulate #(
       acc_lane_clear <= '0;
       acc_inlier_clear <= 1'b0;
     end else begin
-      acc_operand_valid <= a12_valid & a12_inlier;
+      acc_operand_valid <= a15_valid & a15_inlier;
       acc_scaled_valid <= acc_operand_valid;
-      acc_final_delay <= {acc_final_delay[CopyDelay-2:0], a12_valid & a12_last};
+      acc_final_delay <= {acc_final_delay[CopyDelay-2:0], a15_valid & a15_last};
       acc_copy <= acc_final_delay[CopyDelay-2];
       acc_lane_clear <= {Lanes{acc_final_delay[CopyDelay-2]}};
       acc_inlier_clear <= acc_final_delay[CopyDelay-2];

@@ -296,34 +296,35 @@ module saluzzo_icp #(
   );
 
   // ASSOCIATION DATAPATH
-  logic        a7_valid;
-  logic        a7_skipped;
-  logic        a7_framing;
-  logic        a7_hit;
-  logic        a7_last;
-  logic [12:0] a7_index;
-  logic [9:0]  a7_surfel_id;
-  logic [7:0]  a7_tile;
-  logic        a7_normal_pass;
-  logic        a7_distance_pass;
-  logic [15:0] a7_residual;
-  logic [15:0] a7_magnitude;
-  logic [47:0] a7_vertex;
-  logic [35:0] a7_surfel_normal;
-  logic        a12_valid;
-  logic        a12_skipped;
-  logic        a12_framing;
-  logic        a12_hit;
-  logic        a12_last;
-  logic [12:0] a12_index;
-  logic [9:0]  a12_surfel_id;
-  logic [7:0]  a12_tile;
-  logic        a12_normal_pass;
-  logic        a12_distance_pass;
-  logic        a12_inlier;
-  logic [15:0] a12_residual;
-  logic [7:0]  a12_weight;
-  logic [71:0] a12_jacobian;
+  logic        a8_valid;
+  logic        a8_skipped;
+  logic        a8_framing;
+  logic        a8_hit;
+  logic        a8_last;
+  logic [12:0] a8_index;
+  logic [9:0]  a8_surfel_id;
+  logic [7:0]  a8_tile;
+  logic        a8_normal_pass;
+  logic [23:0] a8_distance_high;
+  logic        a8_distance_carry;
+  logic [15:0] a8_residual;
+  logic [15:0] a8_magnitude;
+  logic [47:0] a8_vertex;
+  logic [35:0] a8_surfel_normal;
+  logic        a15_valid;
+  logic        a15_skipped;
+  logic        a15_framing;
+  logic        a15_hit;
+  logic        a15_last;
+  logic [12:0] a15_index;
+  logic [9:0]  a15_surfel_id;
+  logic [7:0]  a15_tile;
+  logic        a15_normal_pass;
+  logic        a15_distance_pass;
+  logic        a15_inlier;
+  logic [15:0] a15_residual;
+  logic [7:0]  a15_weight;
+  logic [71:0] a15_jacobian;
 
   assoc_geometry u_assoc_geometry (
     .clk              (clk),
@@ -342,73 +343,75 @@ module saluzzo_icp #(
     .a3_surfel        (a3_surfel),
     .cfg_normal_cos   (cfg_normal_cos),
     .cfg_dist_sq      (cfg_dist_sq),
-    .a7_valid         (a7_valid),
-    .a7_skipped       (a7_skipped),
-    .a7_framing       (a7_framing),
-    .a7_hit           (a7_hit),
-    .a7_last          (a7_last),
-    .a7_index         (a7_index),
-    .a7_surfel_id     (a7_surfel_id),
-    .a7_tile          (a7_tile),
-    .a7_normal_pass   (a7_normal_pass),
-    .a7_distance_pass (a7_distance_pass),
-    .a7_residual      (a7_residual),
-    .a7_magnitude     (a7_magnitude),
-    .a7_vertex        (a7_vertex),
-    .a7_surfel_normal (a7_surfel_normal)
+    .a8_valid         (a8_valid),
+    .a8_skipped       (a8_skipped),
+    .a8_framing       (a8_framing),
+    .a8_hit           (a8_hit),
+    .a8_last          (a8_last),
+    .a8_index         (a8_index),
+    .a8_surfel_id     (a8_surfel_id),
+    .a8_tile          (a8_tile),
+    .a8_normal_pass   (a8_normal_pass),
+    .a8_distance_high (a8_distance_high),
+    .a8_distance_carry (a8_distance_carry),
+    .a8_residual      (a8_residual),
+    .a8_magnitude     (a8_magnitude),
+    .a8_vertex        (a8_vertex),
+    .a8_surfel_normal (a8_surfel_normal)
   );
 
   assoc_weight u_assoc_weight (
     .clk               (clk),
     .rst               (rst),
     .dft_scan_en       (dft_scan_en),
-    .a7_valid          (a7_valid),
-    .a7_skipped        (a7_skipped),
-    .a7_framing        (a7_framing),
-    .a7_hit            (a7_hit),
-    .a7_last           (a7_last),
-    .a7_index          (a7_index),
-    .a7_surfel_id      (a7_surfel_id),
-    .a7_tile           (a7_tile),
-    .a7_normal_pass    (a7_normal_pass),
-    .a7_distance_pass  (a7_distance_pass),
-    .a7_residual       (a7_residual),
-    .a7_magnitude      (a7_magnitude),
-    .a7_vertex         (a7_vertex),
-    .a7_surfel_normal  (a7_surfel_normal),
+    .a8_valid          (a8_valid),
+    .a8_skipped        (a8_skipped),
+    .a8_framing        (a8_framing),
+    .a8_hit            (a8_hit),
+    .a8_last           (a8_last),
+    .a8_index          (a8_index),
+    .a8_surfel_id      (a8_surfel_id),
+    .a8_tile           (a8_tile),
+    .a8_normal_pass    (a8_normal_pass),
+    .a8_distance_high  (a8_distance_high),
+    .a8_distance_carry (a8_distance_carry),
+    .a8_residual       (a8_residual),
+    .a8_magnitude      (a8_magnitude),
+    .a8_vertex         (a8_vertex),
+    .a8_surfel_normal  (a8_surfel_normal),
     .cfg_huber_k       (cfg_huber_k),
-    .a12_valid         (a12_valid),
-    .a12_skipped       (a12_skipped),
-    .a12_framing       (a12_framing),
-    .a12_hit           (a12_hit),
-    .a12_last          (a12_last),
-    .a12_index         (a12_index),
-    .a12_surfel_id     (a12_surfel_id),
-    .a12_tile          (a12_tile),
-    .a12_normal_pass   (a12_normal_pass),
-    .a12_distance_pass (a12_distance_pass),
-    .a12_inlier        (a12_inlier),
-    .a12_residual      (a12_residual),
-    .a12_weight        (a12_weight),
-    .a12_jacobian      (a12_jacobian)
+    .a15_valid         (a15_valid),
+    .a15_skipped       (a15_skipped),
+    .a15_framing       (a15_framing),
+    .a15_hit           (a15_hit),
+    .a15_last          (a15_last),
+    .a15_index         (a15_index),
+    .a15_surfel_id     (a15_surfel_id),
+    .a15_tile          (a15_tile),
+    .a15_normal_pass   (a15_normal_pass),
+    .a15_distance_pass (a15_distance_pass),
+    .a15_inlier        (a15_inlier),
+    .a15_residual      (a15_residual),
+    .a15_weight        (a15_weight),
+    .a15_jacobian      (a15_jacobian)
   );
 
   pair_out u_pair_out (
     .clk               (clk),
     .rst               (rst),
     .dft_scan_en       (dft_scan_en),
-    .a12_valid         (a12_valid),
-    .a12_skipped       (a12_skipped),
-    .a12_framing       (a12_framing),
-    .a12_hit           (a12_hit),
-    .a12_index         (a12_index),
-    .a12_surfel_id     (a12_surfel_id),
-    .a12_tile          (a12_tile),
-    .a12_normal_pass   (a12_normal_pass),
-    .a12_distance_pass (a12_distance_pass),
-    .a12_inlier        (a12_inlier),
-    .a12_residual      (a12_residual),
-    .a12_weight        (a12_weight),
+    .a15_valid         (a15_valid),
+    .a15_skipped       (a15_skipped),
+    .a15_framing       (a15_framing),
+    .a15_hit           (a15_hit),
+    .a15_index         (a15_index),
+    .a15_surfel_id     (a15_surfel_id),
+    .a15_tile          (a15_tile),
+    .a15_normal_pass   (a15_normal_pass),
+    .a15_distance_pass (a15_distance_pass),
+    .a15_inlier        (a15_inlier),
+    .a15_residual      (a15_residual),
+    .a15_weight        (a15_weight),
     .pair_valid        (pair_valid),
     .pair_data         (pair_data)
   );
@@ -419,12 +422,12 @@ module saluzzo_icp #(
     .clk          (clk),
     .rst          (rst),
     .dft_scan_en  (dft_scan_en),
-    .a12_valid    (a12_valid),
-    .a12_last     (a12_last),
-    .a12_inlier   (a12_inlier),
-    .a12_residual (a12_residual),
-    .a12_weight   (a12_weight),
-    .a12_jacobian (a12_jacobian),
+    .a15_valid    (a15_valid),
+    .a15_last     (a15_last),
+    .a15_inlier   (a15_inlier),
+    .a15_residual (a15_residual),
+    .a15_weight   (a15_weight),
+    .a15_jacobian (a15_jacobian),
     .acc_copy     (acc_copy),
     .acc_result   (acc_result),
     .acc_inliers  (acc_inliers)

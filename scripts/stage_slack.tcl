@@ -13,7 +13,7 @@ foreach input [list $netlist $spef $sdc] {
 
 # Stages A1 to A3 end in the SRAM reads and their select, which the stage
 # balance leaves aside.
-set balanced_stages {0 4 5 6 7 8 9 10 11 12 13}
+set balanced_stages {0 4 5 6 7 8 9 10 11 12 13 14 15 16}
 set spread_limit 100.0
 set sram_stages {1 2 3}
 

@@ -10,7 +10,7 @@ package saluzzo_model_pkg;
   localparam int TERMS = 28;
   localparam int SWEEP_CYCLES = 2048;
   localparam int RENDER_LIMIT_CYCLES = 1365;
-  localparam int PAIR_LATENCY = 13;     // input register to output register
+  localparam int PAIR_LATENCY = 16;     // input register to output register
 
   // REGISTER MAP
   localparam logic [7:0] ADDR_ID = 8'h00;
