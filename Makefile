@@ -36,9 +36,9 @@ export STAMP_EXTRA
 INPUTS_synth = $(RTL_FILES) tools/synth.tcl $(SETTINGS)
 INPUTS_floorplan = $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/pin_constraints.tcl flow/scan_insert.tcl $(SETTINGS) $(wildcard $(FLOW_HOOKS)/*.tcl)
 INPUTS_place = $(PNR_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/pin_constraints.tcl $(SETTINGS) $(wildcard $(FLOW_HOOKS)/*.tcl)
-INPUTS_cts = $(PNR_DIR)/3_place.odb flow/cts.tcl flow/stage_skew.tcl $(SETTINGS)
+INPUTS_cts = $(PNR_DIR)/3_place.odb flow/cts.tcl flow/stage_skew.tcl flow/stage_procs.tcl $(SETTINGS)
 INPUTS_route = $(PNR_DIR)/4_cts.odb flow/route.tcl $(SETTINGS)
-INPUTS_eco = $(PNR_DIR)/5_route.odb flow/eco.tcl $(SETTINGS)
+INPUTS_eco = $(PNR_DIR)/5_route.odb flow/eco.tcl flow/stage_trim.tcl flow/stage_procs.tcl $(SETTINGS)
 INPUTS_final = $(PNR_DIR)/6_eco.odb flow/final.tcl $(wildcard flow/stream_gds.*) $(SETTINGS)
 
 $(STAMP_DIR)/%.stamp: FORCE

@@ -46,8 +46,16 @@ print_counts "BEFORE ECO" $before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay min_max -group_path_count 5 -format end
 
+# STAGE BALANCE
+# The stage trim runs inside the edits below when the association stages
+# spread over its window.
+source flow/stage_procs.tcl
+set stage_spread_before [stage_spread]
+puts [format "association stage spread before the ECO: %.1f ps" $stage_spread_before]
+
 set needed [expr {[dict get $before setup_wns] < 0 || [dict get $before hold_wns] < 0
-  || [dict get $before slew] > 0 || [dict get $before capacitance] > 0 || [dict get $before fanout] > 0}]
+  || [dict get $before slew] > 0 || [dict get $before capacitance] > 0 || [dict get $before fanout] > 0
+  || $stage_spread_before > 80}]
 if {!$needed} {
   puts "ECO: no violation left after routing, the routed database is kept as it is"
   write_db $pnr_dir/6_eco.odb
@@ -84,13 +92,19 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+source flow/stage_trim.tcl
+
 # Each repair runs only where its own check fails, because hold repair
-# also pads ends that already meet hold.
+# also pads ends that already meet hold. Hold is judged again after the
+# stage trim, whose clock delays can take hold slack.
 repair_design
 if {[dict get $before setup_wns] < 0} {
   repair_timing -setup -setup_margin 0
 }
-if {[dict get $before hold_wns] < 0} {
+unset_case_analysis [get_ports dft_scan_en]
+set hold_after_trim [worst_slack -min]
+set_case_analysis 0 [get_ports dft_scan_en]
+if {$hold_after_trim < 0} {
   unset_case_analysis [get_ports dft_scan_en]
   repair_timing -hold -hold_margin 5
   set_case_analysis 0 [get_ports dft_scan_en]
