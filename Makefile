@@ -24,7 +24,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export SYNTH_DIR RTL_FILES
 
-.PHONY: all synth floorplan place place-check cts route eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts check-views check-cases reset-sim scan-sim sim-cases own-checks ci signoff clean FORCE
+.PHONY: all synth floorplan place place-check cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts check-views check-cases reset-sim scan-sim sim-cases own-checks ci signoff clean FORCE
 all: final
 
 # STAMPS
@@ -38,7 +38,8 @@ INPUTS_floorplan = $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow
 INPUTS_place = $(PNR_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/pin_constraints.tcl $(SETTINGS) $(wildcard $(FLOW_HOOKS)/*.tcl)
 INPUTS_cts = $(PNR_DIR)/3_place.odb flow/cts.tcl flow/stage_skew.tcl flow/stage_procs.tcl $(SETTINGS)
 INPUTS_route = $(PNR_DIR)/4_cts.odb flow/route.tcl $(SETTINGS)
-INPUTS_eco = $(PNR_DIR)/5_route.odb flow/eco.tcl flow/stage_trim.tcl flow/stage_procs.tcl $(SETTINGS)
+INPUTS_trim = $(PNR_DIR)/5_route.odb flow/trim.tcl flow/incremental.tcl flow/stage_trim.tcl flow/stage_procs.tcl $(SETTINGS)
+INPUTS_eco = $(PNR_DIR)/5_trim.odb flow/eco.tcl flow/incremental.tcl flow/stage_procs.tcl $(SETTINGS)
 INPUTS_final = $(PNR_DIR)/6_eco.odb flow/final.tcl $(wildcard flow/stream_gds.*) $(SETTINGS)
 
 $(STAMP_DIR)/%.stamp: FORCE
@@ -49,7 +50,8 @@ $(STAMP_DIR)/floorplan.stamp: $(NETLIST)
 $(STAMP_DIR)/place.stamp: $(PNR_DIR)/2_floorplan.odb
 $(STAMP_DIR)/cts.stamp: $(PNR_DIR)/3_place.odb
 $(STAMP_DIR)/route.stamp: $(PNR_DIR)/4_cts.odb
-$(STAMP_DIR)/eco.stamp: $(PNR_DIR)/5_route.odb
+$(STAMP_DIR)/trim.stamp: $(PNR_DIR)/5_route.odb
+$(STAMP_DIR)/eco.stamp: $(PNR_DIR)/5_trim.odb
 $(STAMP_DIR)/final.stamp: $(PNR_DIR)/6_eco.odb
 
 FORCE:
@@ -85,6 +87,10 @@ $(PNR_DIR)/4_cts.odb: $(STAMP_DIR)/cts.stamp
 route: $(PNR_DIR)/5_route.odb
 $(PNR_DIR)/5_route.odb: $(STAMP_DIR)/route.stamp
 	$(call pnr,$(LOG_DIR)/5_route.log,flow/route.tcl) > /dev/null
+
+trim: $(PNR_DIR)/5_trim.odb
+$(PNR_DIR)/5_trim.odb: $(STAMP_DIR)/trim.stamp
+	$(call pnr,$(LOG_DIR)/5_trim.log,flow/trim.tcl) > /dev/null
 
 eco: $(PNR_DIR)/6_eco.odb
 $(PNR_DIR)/6_eco.odb: $(STAMP_DIR)/eco.stamp

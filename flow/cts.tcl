@@ -225,7 +225,10 @@ source flow/stage_skew.tcl
 # gap between placement estimates and extraction.
 set setup_margin 10
 set hold_margin 10
-repair_design
+# The electrical repair keeps 10% of each slew and capacitance limit in
+# hand: the sign-off extraction read a scan enable pin 1.4 ps over its
+# 320 ps limit at SS in run 09, where the flow's own read it under.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports dft_scan_en]
 repair_timing -hold -hold_margin $hold_margin

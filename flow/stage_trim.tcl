@@ -4,13 +4,21 @@
 # extracted slacks, and a stage left under the window gets low threshold
 # twins on its worst paths, which keep their footprint and wires.
 
-set trim_window 80               ;# ps, inside the 100 ps target
+# The caller may set trim_window (ps, inside the 100 ps target) and
+# trim_clocks (0 for threshold twins alone, which need no routing).
+if {![info exists trim_window]} {
+  set trim_window 80
+}
+if {![info exists trim_clocks]} {
+  set trim_clocks 1
+}
 set trim_buffer BUFx4_ASAP7_75t_R
 set trim_buffers_max 4           ;# per stage, about 140 ps at SS
 set trim_swaps_max 60            ;# threshold swaps per stage
 set buffer_delay 35.0
 
 set block [ord::get_db_block]
+set ::trim_swapped {}
 set stages [stage_registers]
 set chain {}
 foreach stage [lsort -integer [dict keys $stages]] {
@@ -36,12 +44,100 @@ proc print_stage_slacks {title slacks} {
   }
 }
 
+# THRESHOLD TWINS
+# A stage under the window's floor takes the worst path to its registers
+# and gives each regular threshold cell on it its low threshold twin, until
+# it reaches the floor or the path has none left. A stage over the window's
+# ceiling gives the low threshold cells on its worst path back their
+# regular twins, which saves leakage, until it is under the ceiling. Twins
+# keep the footprint, so no wire changes.
+proc worst_stage_pin {cells} {
+  set worst ""
+  set worst_pin ""
+  foreach cell $cells {
+    set pin [get_pins -quiet -of_objects $cell -filter "direction==input && name==D"]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && abs($slack) < 1e20 && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+      set worst_pin $pin
+    }
+  }
+  return $worst_pin
+}
+
+proc swap_worst_path {pin from to} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -format json -to $pin -group_path_count 1
+  set text [sta::redirect_string_end]
+  set changed 0
+  foreach {match instance cell} [regexp -all -inline "\"instance\": \"(\[^\"\]+)\",\\s*\"cell\": \"(\[^\"\]+)_ASAP7_75t_$from\"" $text] {
+    if {$instance eq "" || [string match SDF* $cell] || [string match ICG* $cell]} {
+      continue
+    }
+    set twin [get_lib_cells -quiet */${cell}_ASAP7_75t_$to]
+    if {[llength $twin] == 0} {
+      continue
+    }
+    if {[replace_cell [get_cells $instance] [lindex $twin 0]]} {
+      lappend ::trim_swapped [list $instance ${cell}_ASAP7_75t_$from]
+      incr changed
+    }
+  }
+  return $changed
+}
+
+proc trim_thresholds {stages chain window swaps_max} {
+  set slacks [stage_slacks $stages]
+  lassign [balanced_spread $slacks $chain] lowest highest
+  set edits 0
+  set balanced [concat 0 [lrange $chain 1 end]]
+  # Lift the lowest first, against the highest as it stands
+  set floor [expr {$highest - $window}]
+  foreach stage $balanced {
+    set swaps 0
+    while {[dict get $slacks $stage] < $floor && $swaps < $swaps_max} {
+      set changed [swap_worst_path [worst_stage_pin [dict get $stages $stage]] R L]
+      if {$changed == 0} {
+        break
+      }
+      incr swaps $changed
+      dict set slacks $stage [dict get [stage_slacks [dict create $stage [dict get $stages $stage]]] $stage]
+    }
+    if {$swaps > 0} {
+      puts [format "  A%-3d %d cells to low threshold, slack now %.1f ps" $stage $swaps [dict get $slacks $stage]]
+    }
+    incr edits $swaps
+  }
+  # Then bring the highest down toward the lowest as it now stands
+  lassign [balanced_spread $slacks $chain] lowest highest
+  set ceiling [expr {$lowest + $window}]
+  foreach stage $balanced {
+    set swaps 0
+    while {[dict get $slacks $stage] > $ceiling && $swaps < $swaps_max} {
+      set changed [swap_worst_path [worst_stage_pin [dict get $stages $stage]] L R]
+      if {$changed == 0} {
+        break
+      }
+      incr swaps $changed
+      dict set slacks $stage [dict get [stage_slacks [dict create $stage [dict get $stages $stage]]] $stage]
+    }
+    if {$swaps > 0} {
+      puts [format "  A%-3d %d cells to regular threshold, slack now %.1f ps" $stage $swaps [dict get $slacks $stage]]
+    }
+    incr edits $swaps
+  }
+  return $edits
+}
+
 set slacks [stage_slacks $stages]
 lassign [balanced_spread $slacks $chain] lowest highest
 print_stage_slacks [format "STAGE TRIM: routed stage slacks, spread %.1f ps" [expr {$highest - $lowest}]] $slacks
 set trim_edits 0
 
-if {$highest - $lowest > $trim_window} {
+if {$highest - $lowest > $trim_window && $trim_clocks} {
   # STAGE CLOCKS
   # The output stage keeps its arrival for the port budgets. The stage
   # before it also launches into the accumulator's operand registers, so
@@ -87,57 +183,13 @@ if {$highest - $lowest > $trim_window} {
     }
   }
 
-  # THRESHOLD TWINS ON THE LOWEST STAGES
-  # A stage under the window's floor takes the worst path to its registers
-  # and gives each regular threshold cell on it its low threshold twin,
-  # until the stage reaches the floor or its worst path has none left.
-  set slacks [stage_slacks $stages]
-  lassign [balanced_spread $slacks $chain] lowest highest
-  set floor [expr {$highest - $trim_window}]
-  foreach stage [concat 0 [lrange $chain 1 end]] {
-    set swaps 0
-    while {[dict get $slacks $stage] < $floor && $swaps < $trim_swaps_max} {
-      set worst ""
-      set worst_pin ""
-      foreach cell [dict get $stages $stage] {
-        set pin [get_pins -quiet -of_objects $cell -filter "direction==input && name==D"]
-        if {[llength $pin] != 1} {
-          continue
-        }
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && abs($slack) < 1e20 && ($worst eq "" || $slack < $worst)} {
-          set worst $slack
-          set worst_pin $pin
-        }
-      }
-      sta::redirect_string_begin
-      report_checks -path_delay max -format json -to $worst_pin -group_path_count 1
-      set text [sta::redirect_string_end]
-      set changed 0
-      foreach {match instance cell} [regexp -all -inline {"instance": "([^"]+)",\s*"cell": "([^"]+)_ASAP7_75t_R"} $text] {
-        if {$instance eq "" || [string match SDF* $cell] || [string match ICG* $cell]} {
-          continue
-        }
-        set twin [get_lib_cells -quiet */${cell}_ASAP7_75t_L]
-        if {[llength $twin] == 0} {
-          continue
-        }
-        if {[replace_cell [get_cells $instance] [lindex $twin 0]]} {
-          incr changed
-        }
-      }
-      if {$changed == 0} {
-        break
-      }
-      incr swaps $changed
-      incr trim_edits $changed
-      dict set slacks $stage [lindex [dict get [stage_slacks [dict create $stage [dict get $stages $stage]]] $stage] 0]
-    }
-    if {$swaps > 0} {
-      puts [format "  A%-3d %d cells to low threshold, slack now %.1f ps" $stage $swaps [dict get $slacks $stage]]
-    }
-  }
+  incr trim_edits [trim_thresholds $stages $chain $trim_window $trim_swaps_max]
   set slacks [stage_slacks $stages]
   lassign [balanced_spread $slacks $chain] lowest highest
   print_stage_slacks [format "STAGE TRIM: after the edits, spread %.1f ps before routing" [expr {$highest - $lowest}]] $slacks
+} elseif {$highest - $lowest > $trim_window} {
+  incr trim_edits [trim_thresholds $stages $chain $trim_window $trim_swaps_max]
+  set slacks [stage_slacks $stages]
+  lassign [balanced_spread $slacks $chain] lowest highest
+  print_stage_slacks [format "STAGE TRIM: after threshold twins, spread %.1f ps" [expr {$highest - $lowest}]] $slacks
 }
