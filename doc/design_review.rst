@@ -69,10 +69,13 @@ covers it. Bench runs are named by their ``+test`` argument.
      - With compute stages closed near zero slack the stage slacks spread
        over 480 to 780 ps against a 100 ps target.
      - major
-     - Every stage through A13 does real work, cut to about 400 to 550 ps
-       of slack near A0's.
-     - per-stage slack script on the placed and routed databases; still
-       open, 184.5 ps of spread in run 06 (see the runs record)
+     - Latency 16, twelve compute stages of about even logic, and every
+       stage through A16 does real work. After routing, a trim stage delays
+       whole stages' clocks and gives the lowest stages low-threshold twins
+       on their worst paths.
+     - stage table on the placed, post-tree and routed layouts; routed
+       spread 77.1 ps in run 10, against 184.5 ps in run 06 (runs records
+       07 and 08)
    * - R8
      - The east band was 77% full before scan and 90 to 100% after.
      - major
@@ -121,8 +124,11 @@ covers it. Bench runs are named by their ``+test`` argument.
        and the clk copy comes from that held reset. The acknowledge rises
        only while the host still holds its request, so an access abandoned
        with the reset is not acknowledged to the next one.
-     - ``cfg_reset``: reset lengths swept from one cfg_clk cycle upward
-       during a write, with no minimum length
+     - ``cfg_reset``: 84 trials of ``cfg_rst_n`` from 0.3 cfg_clk cycles
+       upward, at three edge positions, with a write in flight. Before the
+       fix it failed two one-cycle trials (a retry acknowledged with the
+       abandoned write's data); the bench of the run 10 sign-off passes it.
+       ``core_reset`` sweeps ``rst_n`` alike.
    * - L1
      - In the first routed run the stacked surfel banks 84.024 um apart
        left a 24 nm gap, and IB1 to SB0 and IB2 to SB2 left 20 to 28 nm,

@@ -155,6 +155,13 @@ each at SS rather than to fill the period.
   partial remainder is the quotient bit that restoring division gives.
 - Synthesis spends spare time on area, so it holds a 520 ps margin on the
   data inputs of the stage registers.
+- Placement and routing still scatter stages of equal logic by up to
+  100 ps. After routing, a trim stage works from the extracted slacks. It
+  delays the clocks of whole stages where that narrows the spread, keeping
+  A0 and A16 at the mean arrival for the port budgets, and it gives the
+  stages left lowest the low-threshold twins of the cells on their worst
+  paths. The added clock skew between stages costs hold buffers, most of
+  them on scan shift paths.
 
 The thresholds are copied into registers inside the datapath next to their
 comparators. Software writes them between tiles, so the copy being one
@@ -359,6 +366,31 @@ set from the frozen netlist and stays fixed, to match the SoC slot.
      - 256.608 x 205.200 um (52,656 um2, 53.1% starting utilization)
    * - die, with a 2.16 um margin on every side
      - 260.928 x 209.520 um (aspect 1.245)
+
+The freeze was reopened once, for the stage balance (a 16-cycle cut of the
+association stages) and for the configuration reset (a held reset and an
+acknowledge only for a request still held). It is declared again at the
+commit of the run 10 layout. The outline above did not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First freeze
+     - Second freeze
+   * - synthesized cells, scan flops included, before taps, buffers and
+       fill
+     - 52,293 (8,783.9 um2)
+     - 53,678 (9,624.3 um2), 14,541 registers
+   * - starting utilization of the fixed core, cells and macros
+     - 53.1%
+     - 54.7%
+   * - placed cells and utilization, without fill and taps
+     - 55,349
+     - 57,134, 55.3%
+   * - routed design area with macros, flow
+     - 29,447 um2 (56%)
+     - 30,950 um2 (59%)
 
 Power
 -----
