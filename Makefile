@@ -101,9 +101,13 @@ $(PNR_DIR)/7_final.odb: $(STAMP_DIR)/final.stamp
 	$(call pnr,$(LOG_DIR)/7_final.log,flow/final.tcl) > /dev/null
 
 # Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC by mode) come out of the final stage, and the
-# stage slack table from the routed design. An open stage balance (exit 3) still writes the table.
+# stage slack table, the clock arrivals per corner and the pin list from the routed design. An open
+# stage balance (exit 3) still writes the table.
 views: final
 	$(OPENROAD) scripts/stage_slack.tcl || [ $$? -eq 3 ]
+	for corner in ss tt ff; do CORNER=$$corner $(OPENROAD) scripts/clock_arrivals.tcl > /dev/null || exit 1; done
+	cat $(BUILD)/views/$(DESIGN)_clock_arrivals_*.txt
+	python3 scripts/pin_table.py --def $(PNR_DIR)/7_final.def > $(BUILD)/views/$(DESIGN)_pins.txt
 
 # The layout picture and the routing picture, copied to doc/ for the README
 PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -30,7 +30,7 @@ foreach clock {clk cfg_clk} {
     set early {}
     set late {}
     foreach pin [all_registers -clock_pins -rise_clock $clock] {
-      set macro [string match fakeram* [get_property [get_property $pin instance] ref_name]]
+      set macro [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]
       if {($kind eq "srams") != $macro} {
         continue
       }
