@@ -498,6 +498,75 @@ module saluzzo_icp_tb;
       return surfel_word($rtoi(qx), $rtoi(qy), $rtoi(qz), nx, ny, nz);
     endfunction
 
+    // DIFFERENCE PATTERNS
+    // Bits {2k+1, 2k, 2k-1} of a 17-bit two's-complement difference, with bit -1 taken as 0
+    static function automatic logic [2:0] bit_triple(int value, int k);
+      logic [17:0] extended;
+      extended = {17'(value), 1'b0};
+      return extended[2 * k +: 3];
+    endfunction
+
+    static const int SMALL_PRIMES [8] = '{3, 7, 11, 19, 23, 31, 43, 47};
+
+    // w^2 + u^2 = value with 0 <= u <= w <= limit, found by closing in from both ends
+    static function automatic bit two_squares(longint value, int limit, output int w, output int u);
+      longint high;
+      longint low;
+      longint sum;
+      longint odd;
+      int count;
+      w = 0;
+      u = 0;
+      if (value <= 0) begin
+        return 1'b0;
+      end
+
+      // A prime 3 mod 4 to an odd power rules the value out, so small ones are tried first
+      odd = value;
+      while (odd % 2 == 0) begin
+        odd = odd / 2;
+      end
+      if (odd % 4 == 3) begin
+        return 1'b0;
+      end
+      foreach (SMALL_PRIMES[i]) begin
+        count = 0;
+        while (odd % SMALL_PRIMES[i] == 0) begin
+          odd = odd / SMALL_PRIMES[i];
+          count++;
+        end
+        if (count % 2 == 1) begin
+          return 1'b0;
+        end
+      end
+
+      high = longint'($sqrt(real'(value)));
+      while (high * high > value) begin
+        high--;
+      end
+      while ((high + 1) * (high + 1) <= value) begin
+        high++;
+      end
+      if (high > limit) begin
+        high = limit;
+      end
+      low = 0;
+      while (low <= high) begin
+        sum = high * high + low * low;
+        if (sum == value) begin
+          w = int'(high);
+          u = int'(low);
+          return 1'b1;
+        end
+        if (sum < value) begin
+          low++;
+        end else begin
+          high--;
+        end
+      end
+      return 1'b0;
+    endfunction
+
   endclass
 
   // CLK-DOMAIN DRIVERS
@@ -1286,6 +1355,143 @@ module saluzzo_icp_tb;
     check_results();
     clear_status(32'h3);
     reg_check(ADDR_STATUS);
+
+    distance_edges();
+  endtask
+
+  // DISTANCE GATE EDGES
+  // Every pair has |d|^2 at DIST_SQ - 1, DIST_SQ or DIST_SQ + 1 and passes the normal gate. One
+  // component of d is drawn with bits {2k+1, 2k, 2k-1} reading 011, for k = 1..7 and either sign
+  // (k = 0 draws it freely), and the other two components make the sum of squares exact. A
+  // negative component with 011 at k = 7 lies below -32,768 and is left out.
+  task automatic distance_edges();
+    localparam int LIMIT = 31500;       // |d| per axis, so that p = q + d fits in 16 bits
+    localparam int REPEATS = 3;
+    longint threshold;
+    longint target;
+    longint squares;
+    int planned [int];                  // pixel to the pair's first component in offsets
+    int offsets [$];                    // d_x, d_y, d_z of every pair
+    int d [3];
+    logic [127:0] word;
+    logic [47:0] vertex;
+    logic [35:0] normal;
+    projection_t p;
+    int value;
+    int w;
+    int u;
+    int attempts;
+    int pixel;
+    int id;
+    int other;
+    longint component;
+    longint normal_dot;
+    longint position;
+    int passing;
+    bit found;
+
+    // DIST_SQ is 2 mod 8, so that the three targets are 1, 2 and 3 mod 8. A target of 7 mod 8 is no
+    // sum of three squares, and one of 0 mod 4 has only even components.
+    threshold = 64'h5A00_0002 + 8 * longint'(stimulus::random_range(0, 21'h1F_FFFF));
+    write_thresholds(1774, threshold, 32);
+    surfel_rate = 100;
+    pixel_gap_max = 0;
+    passing = 0;
+    tile.delete();
+
+    // one pair per surfel, each surfel on a pixel of its own
+    for (int axis = 0; axis < 3; axis++) begin
+      for (int k = 0; k < 8; k++) begin
+        for (int sign = 0; sign < 2; sign++) begin
+          if (k == 7 && sign == 1) begin
+            continue;
+          end
+          for (int offset = -1; offset <= 1; offset++) begin
+            for (int r = 0; r < REPEATS; r++) begin
+              target = threshold + offset;
+              found = 1'b0;
+              for (attempts = 0; attempts < 4000 && !found; attempts++) begin
+                value = stimulus::random_range(1, LIMIT) * ((sign == 1) ? -1 : 1);
+                if (k > 0 && stimulus::bit_triple(value, k) != 3'b011) begin
+                  continue;
+                end
+                found = stimulus::two_squares(target - longint'(value) * value, LIMIT, w, u);
+              end
+              if (!found) begin
+                fail($sformatf("distance edges: no d for axis %0d, bits at %0d, sign %0d, offset %0d", axis, k, sign, offset));
+                continue;
+              end
+              other = stimulus::random_range(0, 1);
+              d[axis] = value;
+              d[(axis + 1 + other) % 3] = ($urandom % 2 == 0) ? w : -w;
+              d[(axis + 2 - other) % 3] = ($urandom % 2 == 0) ? u : -u;
+              squares = longint'(d[0]) * d[0] + longint'(d[1]) * d[1] + longint'(d[2]) * d[2];
+              if (squares != target) begin
+                fail($sformatf("distance edges: |d|^2 %0d for a target of %0d", squares, target));
+              end
+
+              do begin
+                word = stimulus::aim_surfel(stimulus::random_range(0, ROWS - 1), stimulus::random_range(0, COLUMNS - 1),
+                                            2.0 + 2.0 * stimulus::random_real(), 0.5, 0.5, 0.3);
+                p = project(word);
+                normal_dot = 0;
+                for (int a = 0; a < 3; a++) begin
+                  component = sign_extend(longint'(word[48 + 12 * a +: 12]), 12);
+                  normal_dot += component * component;
+                end
+              end while (p.outside || planned.exists(pixel_of(p)) || normal_dot < longint'(normal_cos) * 2048);
+              for (int a = 0; a < 3; a++) begin
+                position = sign_extend(longint'(word[16 * a +: 16]), 16) + d[a];
+                if (position < -32768 || position > 32767) begin
+                  fail($sformatf("distance edges: p = q + d out of range on axis %0d", a));
+                end
+              end
+              pixel = pixel_of(p);
+              planned[pixel] = offsets.size();
+              for (int a = 0; a < 3; a++) begin
+                offsets.push_back(d[a]);
+              end
+              tile.push_back(word);
+              if (offset <= 0) begin
+                passing++;
+              end
+            end
+          end
+        end
+      end
+    end
+
+    // the scan, with p = q + d and n_p = n_q at the planned pixels
+    fork
+      send_surfels();
+      begin
+        wait_map_ready();
+        for (int i = 0; i < PIXELS; i++) begin
+          if (planned.exists(i)) begin
+            if (!image_valid[i]) begin
+              fail($sformatf("distance edges: no surfel at planned pixel %0d", i));
+            end
+            id = image_id[i];
+            for (int a = 0; a < 3; a++) begin
+              vertex[16 * a +: 16] = 16'(surfel_q[id][a] + offsets[planned[i] + a]);
+              normal[12 * a +: 12] = 12'(surfel_n[id][a]);
+            end
+          end else begin
+            vertex = {$urandom, 16'($urandom)};
+            normal = {4'($urandom), $urandom};
+          end
+          drive_pixel(i == 0, vertex, normal);
+          pixel_idle(interval);
+        end
+      end
+    join
+    wait_records();
+    $display("distance edges: %0d pairs at DIST_SQ 0x%08h, %0d inliers", planned.size(), threshold, result_inliers);
+    if (result_inliers != passing) begin
+      fail($sformatf("distance edges: the model counts %0d inliers, the pairs at or below DIST_SQ are %0d", result_inliers, passing));
+    end
+    check_results();
+    clear_status(32'h1);
   endtask
 
   // Fails when a generated surfel misses the pixel that a case depends on
