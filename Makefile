@@ -187,9 +187,9 @@ own-checks: check-floorplan check-outline check-fanout check-vt stage-slack chec
 
 # The whole sign-off: every stage to the final views, the sign-off command, then the own checks.
 # Each step runs even when one before it failed, and the target fails if any did.
-signoff: final
+signoff: views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

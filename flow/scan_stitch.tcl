@@ -70,9 +70,43 @@ proc order_strip {strip} {
   set half [expr {[llength $strip] / 2}]
   set down [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
   set up [lsort -integer -index 1 [lrange $strip $half end]]
+  set units [chain_ends_off_stages [concat $down $up]]
   set order {}
-  foreach unit [concat $down $up] { lappend order {*}[lindex $unit 2] }
+  foreach unit $units { lappend order {*}[lindex $unit 2] }
   return $order
+}
+
+# A chain's first and last flops sit on port paths (the scan pins), and the
+# stage trim delays the clocks of whole association stages, so no chain
+# begins or ends on a register of stage A3 or later. The nearest other unit
+# is moved to each end.
+proc is_stage_unit {unit} {
+  foreach flop [lindex $unit 2] {
+    set leaf [lindex [split [$flop getName] .] end]
+    if {[regexp {^a(\d+)_} $leaf -> stage] && [scan $stage %d] >= 3} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc chain_ends_off_stages {units} {
+  for {set index 0} {$index < [llength $units]} {incr index} {
+    if {![is_stage_unit [lindex $units $index]]} {
+      set units [linsert [lreplace $units $index $index] 0 [lindex $units $index]]
+      break
+    }
+  }
+  for {set index [expr {[llength $units] - 1}]} {$index > 0} {incr index -1} {
+    if {![is_stage_unit [lindex $units $index]]} {
+      set units [linsert [lreplace $units $index $index] end [lindex $units $index]]
+      break
+    }
+  }
+  if {[is_stage_unit [lindex $units 0]] || [is_stage_unit [lindex $units end]]} {
+    error "a scan chain has no flop outside the association stages for its ends"
+  }
+  return $units
 }
 
 set core_chains [expr {$scan_chains - 1}]
