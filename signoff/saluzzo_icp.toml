@@ -41,7 +41,13 @@ reason = "asynchronous reset pins, each entering a reset synchronizer in its own
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request_level*", "u_reg_file.acknowledge_level*"]
-reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer"
+gated_by = ["u_reg_file.u_cfg_reset_sync.stage2*"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer; the clk synchronizer is cleared by the clk copy of the configuration reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_port.u_reset_sync.stage2*"]
+reason = "the captured configuration reset, which test mode passes to the clk copy in place of the held reset, reaching only the clk reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
