@@ -381,7 +381,7 @@ commit of the run 10 layout. The outline above did not move.
    * - synthesized cells, scan flops included, before taps, buffers and
        fill
      - 52,293 (8,783.9 um2)
-     - 53,678 (9,624.3 um2), 14,541 registers
+     - 53,670 (9,624.3 um2), 14,541 registers
    * - starting utilization of the fixed core, cells and macros
      - 53.1%
      - 54.7%
