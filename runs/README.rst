@@ -82,6 +82,30 @@ names the commit its netlist and scripts came from.
      - 0
      - 0
      - 10,281
+   * - 08, 16-cycle cut, stage clocks at the tree
+     - 79c61c8
+     - final views
+     - +25.7 (flow)
+     - -4.3 at FF (flow)
+     - 0
+     - 0
+     - 11,285
+   * - 09, trim after routing
+     - f2b32e6 and working tree
+     - final views, sign-off slack and electrical only
+     - +34.7 (flow), +44.7 (sign-off)
+     - -0.4 (flow), +8.9 at FF (sign-off)
+     - 0
+     - 0
+     - 11,796
+   * - 10, trim as its own stage
+     - 695b010
+     - whole sign-off
+     - +29.8 (flow), +43.7 (sign-off)
+     - +8.0 (flow), +6.5 at FF (sign-off)
+     - 0
+     - 0
+     - 11,784
 
 Records
 -------
@@ -95,5 +119,7 @@ Records
 - ``r06_signoff.rst``: the sign-off run of the frozen RTL.
 - ``r07_stage_diagnosis.rst``: the worst path of every association stage,
   broken into clock arrivals, logic and wire, and what sets each.
+- ``r08_stage_balance_recut.rst``: runs 08 to 10, the 16-cycle cut, the
+  stage clocks and the trim after routing.
 - ``signoff.csv``: figures of the last run made with ``--record``, written
   by the sign-off command.
