@@ -215,7 +215,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # STAGE SKEW
-source flow/stage_skew.tcl
+if {$stage_clock_delays} {
+  source flow/stage_skew.tcl
+}
 
 # REPAIR
 # Both corners are loaded, so setup is repaired at SS and hold at SS and FF.

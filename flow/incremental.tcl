@@ -96,7 +96,7 @@ remove_fillers
 global_route -start_incremental
 
 if {$stage_trim} {
-  set trim_clocks 1
+  set trim_clocks $stage_clock_delays
   set trim_window 80
   source flow/stage_trim.tcl
 }

@@ -49,6 +49,12 @@ foreach flavour {R L} {
   }
 }
 
+# ASSOCIATION STAGE BALANCE
+# Delaying the clocks of whole stages moves the mean clock arrival, from which the port budgets and the
+# port skew window count: in run 11 it left 144 port registers over 50 ps early at SS. The stage clocks
+# therefore stay as the tree builds them, and the trim stage uses threshold twins alone.
+set stage_clock_delays 0
+
 # CONSTRAINTS
 set sdc_func constraints/$design.func.sdc
 set sdc_shift constraints/$design.shift.sdc
