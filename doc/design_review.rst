@@ -70,12 +70,12 @@ covers it. Bench runs are named by their ``+test`` argument.
        over 480 to 780 ps against a 100 ps target.
      - major
      - Latency 16, twelve compute stages of about even logic, and every
-       stage through A16 does real work. After routing, a trim stage delays
-       whole stages' clocks and gives the lowest stages low-threshold twins
-       on their worst paths.
-     - stage table on the placed, post-tree and routed layouts; routed
-       spread 77.1 ps in run 10, against 184.5 ps in run 06 (runs records
-       07 and 08)
+       stage through A16 does real work. After routing, a trim stage gives
+       the lowest stages low-threshold twins on their worst paths.
+     - stage table on the placed, post-tree and routed layouts. Still
+       open: stage clock delays met the target in run 10 (77.1 ps) but
+       broke the port skew window and were turned off; the release figure
+       is in the pending list (runs records 07 and 08)
    * - R8
      - The east band was 77% full before scan and 90 to 100% after.
      - major

@@ -156,12 +156,12 @@ each at SS rather than to fill the period.
 - Synthesis spends spare time on area, so it holds a 520 ps margin on the
   data inputs of the stage registers.
 - Placement and routing still scatter stages of equal logic by up to
-  100 ps. After routing, a trim stage works from the extracted slacks. It
-  delays the clocks of whole stages where that narrows the spread, keeping
-  A0 and A16 at the mean arrival for the port budgets, and it gives the
-  stages left lowest the low-threshold twins of the cells on their worst
-  paths. The added clock skew between stages costs hold buffers, most of
-  them on scan shift paths.
+  100 ps. After routing, a trim stage works from the extracted slacks and
+  gives the stages left lowest the low-threshold twins of the cells on
+  their worst paths, which keep their footprint and wires. The flow can
+  also delay the clocks of whole stages (``stage_clock_delays`` in the
+  flow settings), but that moves the mean clock arrival from which the
+  port budgets count, and it is off.
 
 The thresholds are copied into registers inside the datapath next to their
 comparators. Software writes them between tiles, so the copy being one

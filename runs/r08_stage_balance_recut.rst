@@ -1,4 +1,4 @@
-Runs 08 to 10: stage balance by a deeper cut, stage clocks and threshold twins
+Runs 08 to 12: stage balance by a deeper cut, stage clocks and threshold twins
 =============================================================================
 
 Run 07 showed that the compute stages were set by their logic (578 to
@@ -183,4 +183,93 @@ Run 10: the trim as a stage of its own
 Commit 695b010 moves the trim out of the ECO into a stage between
 routing and the ECO, so that the ECO mends only the last violations, and
 keeps 10% of every slew and capacitance limit in hand at the electrical
-repair. Its figures follow in the sign-off run record.
+repair. The routed spread was 77.1 ps (A0 249.8, A5 248.4 to A16 325.5),
+inside the target, with the trim's 5,638 hold buffers and the ECO left
+with nothing to do. The whole sign-off failed three checks:
+
+- crossings: the held configuration reset hid two reset paths from the
+  crossing check's tracing (mended in the sign-off configuration);
+- record: the figures of run 06 no longer hold (recorded again in run 11);
+- clocks, port skew: the first flop of scan chain 3, an A13 register that
+  the trim had delayed, arrived 110 ps after the mean at SS against the
+  50 ps window, because a chain's ends sit on the scan ports' paths.
+
+Run 11: the release layout
+--------------------------
+
+Commit fa303a1 stitches the scan chains so that no chain begins or ends
+on a register of A3 or later. That moved the placement, and with it the
+stage slacks. Before the trim the routed spread was 309.2 ps with A4 and
+A9 lowest; the trim's window solve could not get under 144 ps, and after
+its hold repair and route the spread was 341.2 ps. The trim left 8.0 ps of setup and 8.9 ps of hold miss, its threshold
+twins cost another 30 ps of hold and were taken back, and the ECO mended
+the rest with 2,418 hold buffers, leaving 0.4 ps of flow setup slack. A9
+fell to 16.5 ps:
+its worst path now carries ten hold buffers (about 290 ps), placed there
+because the same endpoints also take short paths from the HUBER_K copy,
+whose clock the trim does not delay while it delayed A9 by 95 ps.
+
+A trial on a copy of this layout let the trim's hold repair keep setup
+slack above the window's floor. The routed spread fell to 172.1 ps, but
+the trim then left hold misses, which the ECO mended with 2,440 hold
+buffers and 0.4 ps of flow setup slack to spare. It still missed, and it
+was not kept. A second trial moved the threshold copies that feed one
+stage alone (11 registers each into A5 and A6, 2 into A9) with that
+stage's clock, at the tree and in the trim. The routed spread before the
+trim fell from 309.2 to 281.0 ps and after the trim's route it was
+245.4 ps; the threshold twins then took it to 146.9 ps but cost 48 ps of
+hold and were taken back. It was not kept either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed spread (ps)
+     - Run
+   * - 179.0
+     - 07, 13-cycle cut
+   * - 244.9
+     - 08, 16-cycle cut, stage clocks at the tree
+   * - 89.8
+     - 09, trim after routing (working tree)
+   * - 77.1
+     - 10, trim as a stage
+   * - 341.2
+     - 11, release, chain ends off the stages
+   * - 207.9
+     - 12, release, stage clocks as built, threshold twins alone
+   * - 172.1
+     - trial on run 11, hold repair above the trim's floor, not kept
+   * - 245.4
+     - trial on run 11, threshold copies moved with their stage, after the
+       trim's route and before the ECO, not kept
+
+The whole sign-off of run 11 (recorded with ``--record``) failed one
+check beyond the stage balance: port skew at SS, 60.1 ps against 50 ps,
+with 144 of 304 port registers more than 50 ps before the mean. The
+stage clock delays of the tree stage and the trim, up to about 300 ps on
+some 4,300 registers, had moved the mean clock arrival to 378 ps, and the
+port registers, which keep their clock, were left early. In run 10 the
+delays were smaller and the mean stayed at 354 ps.
+
+Run 12: stage clocks as built
+-----------------------------
+
+Commit 0172ea3 turns the stage clock delays off (``stage_clock_delays``
+in the flow settings), at the tree and in the trim, which keeps only the
+threshold twins. Before the trim the routed spread was 302.4 ps. The
+twins (16 to 83 cells in each of nine stages) and the 2,455 hold buffers
+that followed them brought it to 207.9 ps, from A4 at 147.1 ps to A11 at
+355.0 ps, with A0 at 305.0 ps. The ECO had nothing to mend. This is the
+release layout; its sign-off is recorded in the run 12 record.
+
+What limits it: the cut leaves the stages within about 100 ps of each
+other only before placement, and placement and routing scatter stages of
+equal logic by as much again. Levelling by stage clocks works from the
+extracted slacks, but each delay also moves the hold of every short path
+into the stage from registers that keep their clock (threshold copies,
+pass-through fields, scan shift), and the hold buffers that follow land
+on setup paths. A layout that met the target (run 10) lost it when an
+unrelated fix moved the placement. Closing it robustly would need the
+side registers delayed with the stage they feed, or hold repair that
+places its buffers on the short branch only. Neither was tried: the
+target stays in the pending list with the release figure.
