@@ -3,97 +3,255 @@ Saluzzo-ICP integration notes
 
 These notes are for the SoC team that places the two ``saluzzo_icp``
 instances, one per sensor cluster. Port behaviour is given in the
-Saluzzo-ICP interface specification; sizes and floorplan in the design
-plan.
+Saluzzo-ICP interface specification, and sizes and floorplan in the
+design plan. Figures below come from the release layout, run 12 in the
+run table, built from a clean build folder at eight threads.
 
 Hand-off views
 --------------
 
 ``make views`` builds every view from a clean checkout into
-``build/views``:
+``build/views``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - How it is made
    * - GDS, with the SRAMs as references to the kit's macros
      - ``saluzzo_icp.gds``
+     - streamed from the final layout with the kit's cell layouts
    * - Abstract
      - ``saluzzo_icp.lef``
+     - from the final layout, every used layer obstructed over the block
    * - Timing, SS, TT and FF
-     - ``saluzzo_icp_ss.lib``, ``saluzzo_icp_tt.lib``, ``saluzzo_icp_ff.lib``
+     - ``saluzzo_icp_ss.lib``, ``saluzzo_icp_tt.lib``,
+       ``saluzzo_icp_ff.lib``
+     - one session a corner, from the routed netlist, the SPEF below and
+       the functional constraints without driving cells
    * - Netlist, scan stitched
      - ``saluzzo_icp.v``
+     - the final layout's netlist
    * - Parasitics, one extraction for every corner
      - ``saluzzo_icp_nominal_rc.spef``
+     - extracted once with the kit's single RC model
    * - Constraints, functional mode and scan shift
      - ``saluzzo_icp.func.sdc``, ``saluzzo_icp.shift.sdc``
+     - the project's constraints as the routed design resolves them
    * - Per-stage slack of the association pipeline
      - ``saluzzo_icp_stage_slack.txt``
+     - every association stage with its worst endpoint and slack, at SS
+       from the routed design
+   * - Clock arrivals per corner
+     - ``saluzzo_icp_clock_arrivals_ss.txt`` and the same for TT and FF
+     - register and SRAM clock pins of the routed design at each corner
+   * - Pin list
+     - ``saluzzo_icp_pins.txt``
+     - pins by edge, bus, layer and position, from the final layout
 
-The kit's extraction rules hold a single RC model, so the block is
-extracted once and the SPEF is named for that model rather than for a
-corner. Each Liberty view is written from it in a session that loads only
-its own corner, and from constraints without the driving cells, so that
-the clock-to-output of the fast view is the fast corner's own. The SRAMs
-have a typical timing view only. Every figure through them is an estimate
-and carries a 10% derate.
+The SRAMs have a typical timing view only. Every timing figure through
+them carries a 10% derate and is an estimate, in the Liberty views as in
+the sign-off, and so are the SRAMs' share of power and of IR drop, which
+rest on their stated figures (3 mW an index bank, 2 mW a surfel bank).
 
-The two SDC files are the block's constraints as the routed design
-resolves them. Port delays count from the mean clock arrival at the
-registers, so they name a register clock pin inside the block.
+The two SDC files count port delays from the mean clock arrival at the
+registers, so they name a register clock pin inside the block. The SoC
+should time the block through its Liberty views and not read these files
+at the top.
 
 ``make check-views`` compares each Liberty view with the routed design at
-the same corner. Both are timed with the functional mode's clocks,
-derates, drivers and loads, and with zero port delays on the clock port.
-The figures are setup and hold at the block's inputs, clock-to-output at
-its outputs, and insertion delay, minimum period and pulse width at the
-clock pins. A view passes when every figure is within 10 ps of the routed
-one.
+the same corner, both timed with the functional mode's clocks, derates,
+drivers and loads and with zero port delays at the clock ports. It
+compares setup and hold at four inputs, the late and early
+clock-to-output at three outputs, and the insertion delay, minimum period
+and pulse width of both clocks. Port figures and the insertion delay must
+agree within 10 ps; the insertion is compared at nominal delays, because
+a view holds the tree's nominal latency, which the SoC's own derates then
+scale. A view may ask for more pulse width or a longer period than the
+routed design needs, which is safe for the SoC.
 
-In the build of commit 4f68e58 with four threads, every port figure agreed
-within 2.6 ps at SS, TT and FF, but the check fails on the clock pins:
-
-- Pulse width. The views ask for 59 to 71 ps more pulse width on ``clk``
-  than the routed design, and 9 to 33 ps more on ``cfg_clk``, at every
-  corner. The views are pessimistic here and leave the top margin.
-- Insertion. The views' clock tree paths carry no derate, so on ``clk``
-  the latest insertion is 10 to 18 ps under the derated routed figure.
-  The top's clock tree must allow for the routed figure.
-- Minimum period at SS. The views give 12.3 ps (``clk``) and 10.4 ps
-  (``cfg_clk``) more than OpenROAD's timing of the same netlist and SPEF.
+In the release build every port figure agreed within 0.9 ps and the
+insertion delays within 0.8 ps at SS, TT and FF. The views ask for 71 to
+93 ps more pulse width on ``clk`` and 11 to 36 ps more on ``cfg_clk``
+than the routed design, and at SS a ``clk`` period 12.2 ps longer
+(998.9 against 986.8 ps), so the views leave the SoC that much margin.
 
 Physical
 --------
 
-- Outline and pins: the block's own LEF. West pins (surfel stream, scan
-  pixels, ``map_ready``) are on M4 and M6 and face the point processor,
-  which abuts the block. East pins (``pair_valid``, ``pair_data``) are on
-  M4 and M6 and cross the channel to map fusion. North pins (register
-  port, clocks, resets, test) are on M5 and M7.
-- Signals use M1 to M7 inside the block. M8 and M9 carry only power, and
-  the block's supply pins are its M9 straps. The SoC grid lands on them.
-- The static IR limit of the requirements (3% per rail) is counted at the
-  block's M9 pins. The SoC grid above them adds its own drop, so the SoC's
-  share must come out of its own budget and the two add up.
+The die is 260.928 x 209.520 um, fixed at the RTL freeze. Pins stand on
+the die edge, each on one layer as the pin list gives it.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-- ``clk`` at 1.0 GHz and ``cfg_clk`` at 250 MHz, asynchronous. The block
-  builds its own clock trees; its Liberty gives the insertion delay.
-- Both resets are synchronized inside. Hold ``rst_n`` low for at least
-  four ``clk`` cycles. ``cfg_rst_n`` has no minimum, and after a pulse of
-  fewer than four ``cfg_clk`` cycles the host waits for ``reg_ack`` low
-  before its first request.
-- Map fusion counts records from the block's core reset, so it resets its
-  record matcher with ``rst_n``.
-- The point processor resets its tile sequencing with ``rst_n``, resends
-  the tile from its first surfel, and sends no pixel from the assertion of
-  ``rst_n`` until ``map_ready`` next rises.
-- The point processor sends pixels at most one every four cycles, the
-  block's ``ASSOC_INTERVAL``, which the ID register reports.
+   * - Edge
+     - Pins
+     - Layers
+     - Position (um)
+   * - west
+     - ``map_ready``
+     - M6
+     - y = 179.7
+   * - west
+     - ``pixel_first``
+     - M4
+     - y = 174.3
+   * - west
+     - ``pixel_normal[35:0]``
+     - M4, M6
+     - y = 2.7 to 10.3
+   * - west
+     - ``pixel_valid``
+     - M6
+     - y = 174.5
+   * - west
+     - ``pixel_vertex[47:0]``
+     - M4, M6
+     - y = 154.4 to 173.8
+   * - west
+     - ``surfel_data[127:0]``
+     - M4, M6
+     - y = 2.1 to 188.7
+   * - west
+     - ``surfel_last``
+     - M6
+     - y = 168.8
+   * - west
+     - ``surfel_ready``
+     - M4
+     - y = 176.7
+   * - west
+     - ``surfel_valid``
+     - M6
+     - y = 177.2
+   * - north
+     - ``cfg_clk``
+     - M5
+     - x = 196.9
+   * - north
+     - ``cfg_rst_n``
+     - M7
+     - x = 196.5
+   * - north
+     - ``clk``
+     - M5
+     - x = 160.8
+   * - north
+     - ``dft_scan_en``
+     - M7
+     - x = 147.1
+   * - north
+     - ``dft_scan_in[7:0]``
+     - M5, M7
+     - x = 24.7 to 236.8
+   * - north
+     - ``dft_scan_out[7:0]``
+     - M5, M7
+     - x = 54.5 to 243.3
+   * - north
+     - ``dft_test_mode``
+     - M7
+     - x = 200.6
+   * - north
+     - ``reg_ack``
+     - M7
+     - x = 195.7
+   * - north
+     - ``reg_addr[7:0]``
+     - M5, M7
+     - x = 194.8 to 216.4
+   * - north
+     - ``reg_rdata[31:0]``
+     - M5, M7
+     - x = 210.4 to 215.7
+   * - north
+     - ``reg_req``
+     - M7
+     - x = 195.2
+   * - north
+     - ``reg_wdata[31:0]``
+     - M5, M7
+     - x = 191.2 to 194.2
+   * - north
+     - ``reg_write``
+     - M7
+     - x = 203.8
+   * - north
+     - ``rst_n``
+     - M5
+     - x = 198.2
+   * - east
+     - ``pair_data[63:0]``
+     - M4, M6
+     - y = 87.0 to 133.9
+   * - east
+     - ``pair_valid``
+     - M4
+     - y = 121.9
+
+- West pins face the point processor, which abuts the block. East pins
+  cross the channel to map fusion. North pins carry the register port,
+  clocks, resets and test.
+- Signals use M1 to M7 inside the block, and M8 and M9 carry the block's
+  power mesh. The block's supply pins are its M9 straps, ``VDD`` and
+  ``VSS``, 1.6 um wide across the whole height. The SoC grid lands on
+  them, and the SoC routes no signal over the block, whose abstract
+  obstructs every layer up to M9.
+- Pin positions follow from the netlist at each layout and moved between
+  runs. The pin list and the LEF of the release are the reference.
+
+Clocks
+------
+
+The block builds its own trees for ``clk`` (1.0 GHz) and ``cfg_clk``
+(250 MHz), which are asynchronous. Clock arrival at the registers, in ps,
+with the 5% derates of the sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers, earliest to latest
+     - Mean at the registers
+     - SRAM clock pins
+   * - ``clk``
+     - SS
+     - 297.5 to 425.6
+     - 350.7
+     - 201.7 to 393.7
+   * - ``clk``
+     - TT
+     - 215.2 to 305.7
+     - 251.9
+     - 152.4 to 291.6
+   * - ``clk``
+     - FF
+     - 166.2 to 238.4
+     - 196.0
+     - 125.0 to 235.3
+   * - ``cfg_clk``
+     - SS
+     - 137.9 to 163.6
+     - 150.4
+     - none
+   * - ``cfg_clk``
+     - TT
+     - 98.9 to 118.3
+     - 108.9
+     - none
+   * - ``cfg_clk``
+     - FF
+     - 76.6 to 93.5
+     - 85.2
+     - none
+
+The port budgets below count from the mean arrival, so the SoC times its
+side against the mean, not against the earliest or latest register.
+The registers at the ports lie within 50 ps of the mean at every corner,
+which the sign-off checks.
 
 Port timing
 -----------
@@ -116,12 +274,104 @@ Every output comes from a register, and the register port is a
 four-phase handshake, so ``reg_ack`` can be sampled by any clock of the
 host.
 
+Resets
+------
+
+- Both resets are synchronized inside and reach the registers at the
+  third rising edge of their own clock after the pin falls, or the fourth.
+- Hold ``rst_n`` low for at least four ``clk`` cycles, so that the core is
+  in reset before the pin is released.
+- ``cfg_rst_n`` has no minimum. Any low level that its synchronizer
+  captures resets the configuration side, which then stays in reset for
+  four more ``cfg_clk`` cycles, and the ``clk`` side for at least 16
+  ``clk`` cycles. After a pulse of fewer than four ``cfg_clk`` cycles the
+  host waits for ``reg_ack`` low before its first request, as it does
+  between requests.
+- Map fusion counts records from the block's core reset, so it resets its
+  record matcher with ``rst_n``.
+- The point processor resets its tile sequencing with ``rst_n``, resends
+  the tile from its first surfel, and sends no pixel from the assertion of
+  ``rst_n`` until ``map_ready`` next rises.
+
+Association timing
+------------------
+
+- A pixel's record reaches ``pair_valid`` and ``pair_data`` 16 clock edges
+  after the pixel enters the input register, the same for every pixel, so
+  a pixel on the ports in cycle n has its record in cycle n + 17. Map
+  fusion matches records to pixels by count.
+- The point processor sends pixels at most one every four cycles, the
+  block's ``ASSOC_INTERVAL``, which the ID register reports. A tile of
+  8,192 pixels takes 32,781 cycles in the bench's workload.
+
 Test
 ----
 
-Eight scan chains, ``dft_scan_in[i]`` to ``dft_scan_out[i]``. Chains 0 to
-6 hold the ``clk`` flops and chain 7 the ``cfg_clk`` flops, so chain 7 is
-shifted with ``cfg_clk``. In shift mode ``dft_scan_en`` and
-``dft_test_mode`` are 1 and both clocks run at 10 ns. The scan flops have
-QN only, so a chain inverts when it holds an odd number of flops;
-``build/reports/scan_chains.tsv`` lists each chain in order.
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0
+     - ``dft_scan_in[0]`` to ``dft_scan_out[0]``
+     - ``clk``
+     - 2,064
+   * - 1
+     - ``dft_scan_in[1]`` to ``dft_scan_out[1]``
+     - ``clk``
+     - 2,065
+   * - 2
+     - ``dft_scan_in[2]`` to ``dft_scan_out[2]``
+     - ``clk``
+     - 2,065
+   * - 3
+     - ``dft_scan_in[3]`` to ``dft_scan_out[3]``
+     - ``clk``
+     - 2,064
+   * - 4
+     - ``dft_scan_in[4]`` to ``dft_scan_out[4]``
+     - ``clk``
+     - 2,068
+   * - 5
+     - ``dft_scan_in[5]`` to ``dft_scan_out[5]``
+     - ``clk``
+     - 2,065
+   * - 6
+     - ``dft_scan_in[6]`` to ``dft_scan_out[6]``
+     - ``clk``
+     - 2,065
+   * - 7
+     - ``dft_scan_in[7]`` to ``dft_scan_out[7]``
+     - ``cfg_clk``
+     - 85
+
+In shift mode ``dft_scan_en`` and ``dft_test_mode`` are 1 and both clocks
+run at 10 ns. ``dft_test_mode`` also passes both reset pins straight past
+their synchronizers. The scan flops have QN only, so a chain inverts when
+it holds an odd number of flops. ``build/reports/scan_chains.tsv`` lists
+each chain in order.
+
+Power and IR drop
+-----------------
+
+On the bench's workload at TT the block draws 46.4 mW, of which 42.6 mW
+are the eight SRAMs at their stated figures (estimates) and 1.1 mW
+leakage. Static IR drop at the block's M9 pins is 0.89% on ``VDD`` and
+0.91% on ``VSS`` (6.3 and 6.4 mV), against the requirement's 3% a rail.
+The requirement's limit counts from the block's M9 pins. The SoC grid
+from the bumps down to those pins adds its own drop, so the SoC's budget
+for its grid is its total less the block's share, and each of the two
+instances draws its own current.
+
+Two instances
+-------------
+
+Both instances are the same hardened block, with the same views. Nothing
+inside differs between them. Each is placed with its west edge against
+its own point processor and its east edge toward map fusion. The block
+was laid out and signed off in the north orientation only. A mirrored
+placement would move the west pins to the east edge and mirror the M9
+straps, which the SoC grid must then meet; it has not been checked here.
+Each instance draws its own power, so the SoC budget counts two.

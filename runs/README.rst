@@ -106,6 +106,22 @@ names the commit its netlist and scripts came from.
      - 0
      - 0
      - 11,784
+   * - 11, scan chain ends off the stages
+     - fa303a1, clean build
+     - whole sign-off, port skew failed
+     - +0.4 (flow); sign-off slack passed
+     - -13.7 (flow report); sign-off slack passed
+     - 0
+     - 0
+     - 12,241
+   * - 12, release, stage clocks as built
+     - 0172ea3, clean build
+     - whole sign-off
+     - +1.1 (flow), +19.0 (sign-off)
+     - +8.2 (flow), +11.7 at FF (sign-off)
+     - 1 track on 1 edge
+     - 0
+     - 11,402
 
 Records
 -------
@@ -119,7 +135,9 @@ Records
 - ``r06_signoff.rst``: the sign-off run of the frozen RTL.
 - ``r07_stage_diagnosis.rst``: the worst path of every association stage,
   broken into clock arrivals, logic and wire, and what sets each.
-- ``r08_stage_balance_recut.rst``: runs 08 to 10, the 16-cycle cut, the
+- ``r08_stage_balance_recut.rst``: runs 08 to 12, the 16-cycle cut, the
   stage clocks and the trim after routing.
+- ``r12_release.rst``: the whole sign-off of the release, with its verdict
+  lines and the own checks.
 - ``signoff.csv``: figures of the last run made with ``--record``, written
   by the sign-off command.

@@ -2,7 +2,9 @@ Run 06: sign-off of the frozen RTL
 ==================================
 
 The layout of commit e917407 (one SRAM clock pin per register leaf) was
-built from a clean build folder with eight threads, and the whole
+built from a clean build folder with four threads (run 07 found that a
+four-thread rebuild repeats it exactly, and that eight threads do not),
+and the whole
 sign-off ran on it in both modes at every corner, with ``--record``,
 which wrote ``signoff.csv``. Verdict: SIGNOFF PASS. The stage balance
 target, which the sign-off does not measure, stays open (run 05).

@@ -1,19 +1,19 @@
 name,figure,value
-saluzzo_icp,assoc_tile_excess_cycles,10
-saluzzo_icp,bench_assoc_cycles,32778
+saluzzo_icp,assoc_tile_excess_cycles,13
+saluzzo_icp,bench_assoc_cycles,32781
 saluzzo_icp,bench_assoc_interval,4
-saluzzo_icp,bench_pair_latency,13
+saluzzo_icp,bench_pair_latency,16
 saluzzo_icp,bench_render_cycles,1051
-saluzzo_icp,cell_area_um2,10052.2
+saluzzo_icp,cell_area_um2,11173.8
 saluzzo_icp,core_area_um2,52656
 saluzzo_icp,die_area_um2,54669.6
 saluzzo_icp,excepted_endpoints,310
 saluzzo_icp,exceptions,16
-saluzzo_icp,hold_slack_ns,0.010123
+saluzzo_icp,hold_slack_ns,0.011739
 saluzzo_icp,max_delays_ns,1
 saluzzo_icp,period_ns,1
-saluzzo_icp,power_mw,46.1209
-saluzzo_icp,setup_slack_ns,0.041295
-saluzzo_icp,synth_cells,52293
-saluzzo_icp,timed_endpoints,50971
-saluzzo_icp,wire_length_um,448528
+saluzzo_icp,power_mw,46.3581
+saluzzo_icp,setup_slack_ns,0.01903
+saluzzo_icp,synth_cells,53670
+saluzzo_icp,timed_endpoints,59377
+saluzzo_icp,wire_length_um,460821
