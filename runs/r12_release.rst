@@ -112,3 +112,13 @@ and no tool proved; equivalence of the final netlist with the RTL rests
 on random simulation for 721 of 44,707 compare points; SRAM timing,
 power and IR drop are estimates from typical-only views and stated
 figures; the drc check judged 114 of 567 windows, its own draw.
+
+Release run
+-----------
+
+On the same build, at commit ecd47e8 (tagged ``v1.0``, whose design and
+flow inputs are those of 0172ea3), ``signoff run
+signoff/saluzzo_icp.toml --release`` compared the record as well::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS saluzzo_icp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
