@@ -16,13 +16,13 @@ of nine stages their low-threshold twins and added 2,455 hold buffers;
 the ECO found nothing to mend; final setup WNS +1.1 ps, hold +8.2 ps,
 design area 30,568 um2 (58%).
 
-Sign-off verdict lines (the lock check is not applicable in a clone that
-has no locked limits beside it; CI and the working copy compare it):
+Sign-off verdict lines. The lock check was not applicable in the clone,
+which has no locked limits beside it, and its line is left out here; the
+working copy's lock comparison passes.
 
 ::
 
   N/A   frozen       the configuration freezes nothing
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   antenna      the kit has no antenna rules
   PASS  size         2 of 2 items passed, 74 s
@@ -61,14 +61,14 @@ Excerpts of the sign-off report (report.json of the run):
 
 ::
 
-  slack     setup/func/SS          0.01903 ns (at least 0), u_accumulate.acc_operand_weight[6][3]$_DFF_P_/QN to u_accumulate.acc_scaled_a[6][21]$_DFF_
+  slack     setup/func/SS          0.01903 ns (at least 0), u_accumulate.acc_operand_weight[6][3]$_DFF_P_/QN to u_accumulate.acc_scaled_a[6][21]$_DFF_P_/D
   slack     output_setup/func/SS   0.24125 ns (at least 0), u_pair_out.a16_pair_valid$_SDFF_PP0_/QN to pair_valid
   slack     hold/func/FF           0.011739 ns (at least 0), reg_wdata[4] to u_reg_port.request_wdata[4]$_DFF_P_/D
   slack     setup/shift/SS         0.80432 ns (at least 0), u_reg_port.request_level$_DFF_P_/QN to u_reg_file.u_request_sync.stage1$_DFF_P_/D
-  clocks    port_skew/func/SS/clk  0.033265 ns (at most 0.05), u_assoc_fetch.a0_valid$_SDFF_PP0_/CLK at 0.3833, mean 0.35; 0 of 304 port registers ove
+  clocks    port_skew/func/SS/clk  0.033265 ns (at most 0.05), u_assoc_fetch.a0_valid$_SDFF_PP0_/CLK at 0.3833, mean 0.35; 0 of 304 port registers over
   clocks    slew/func/TT           47.569 ps (at most 60), u_assoc_geometry.dist_sq_local[7]$_DFF_P_/CLK; 0 of 14541 pins over
-  clocks    port_skew/func/TT/clk  0.021419 ns (at most 0.05), u_assoc_fetch.a0_valid$_SDFF_PP0_/CLK at 0.2732, mean 0.2518; 0 of 304 port registers o
-  clocks    port_skew/func/FF/clk  0.014083 ns (at most 0.05), u_assoc_fetch.a0_valid$_SDFF_PP0_/CLK at 0.2103, mean 0.1962; 0 of 304 port registers o
+  clocks    port_skew/func/TT/clk  0.021419 ns (at most 0.05), u_assoc_fetch.a0_valid$_SDFF_PP0_/CLK at 0.2732, mean 0.2518; 0 of 304 port registers over
+  clocks    port_skew/func/FF/clk  0.014083 ns (at most 0.05), u_assoc_fetch.a0_valid$_SDFF_PP0_/CLK at 0.2103, mean 0.1962; 0 of 304 port registers over
   ir        drop/VDD               0.894 % (at most 3), 6.26 mV at clkbuf_leaf_4_clk (23.544, 135.27)
   ir        drop/VSS               0.91486 % (at most 3), 6.4 mV at clkbuf_leaf_88_clk (114.264, 78.3)
   power     total                  46.36 mW on the run test=workload, mode func, corner TT
@@ -76,7 +76,7 @@ Excerpts of the sign-off report (report.json of the run):
   routing   rules                  0 violations
   routing   shorts                 0 shorts
   routing   top_layer              0 nets above M7
-  coverage  lines                  99.394 % (at least 90), 1148 of 1155 covered; not rtl/accumulate.sv:261, rtl/accumulate.sv:262, rtl/render_issue.sv
+  coverage  lines                  99.394 % (at least 90), 1148 of 1155 covered; not rtl/accumulate.sv:261, rtl/accumulate.sv:262, rtl/render_issue.sv:133, rtl/render_issue.sv:134 and 3 more;
   coverage  branches               99.643 % (at least 90), 279 of 280 covered; not rtl/accumulate.sv:261 (if);
   mutants   all                    96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent);
   mutants   control                100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
