@@ -48,12 +48,12 @@ report_checks -path_delay min_max -group_path_count 5 -format end
 # STAGE BALANCE
 # The trim stage edits only when the association stages spread over its
 # window, and the ECO stage only where a check fails.
-source flow/stage_procs.tcl
-set stage_spread_before [stage_spread]
-puts [format "association stage spread before this stage: %.1f ps" $stage_spread_before]
-
+set trim_window 80
 if {$stage_trim} {
-  set needed [expr {$stage_spread_before > 80}]
+  source flow/stage_procs.tcl
+  set stage_spread_before [stage_spread]
+  puts [format "association stage spread before this stage: %.1f ps" $stage_spread_before]
+  set needed [expr {$stage_spread_before > $trim_window}]
 } else {
   set needed [expr {[dict get $before setup_wns] < 0 || [dict get $before hold_wns] < 0
     || [dict get $before slew] > 0 || [dict get $before capacitance] > 0 || [dict get $before fanout] > 0}]
@@ -97,7 +97,6 @@ global_route -start_incremental
 
 if {$stage_trim} {
   set trim_clocks $stage_clock_delays
-  set trim_window 80
   source flow/stage_trim.tcl
 }
 

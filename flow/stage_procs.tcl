@@ -10,28 +10,47 @@ proc stage_registers {} {
   return $stages
 }
 
+# The data input of a stage's registers with the least setup slack, as
+# {slack pin}, or an empty list where none is timed
+proc stage_worst {cells} {
+  set worst {}
+  foreach cell $cells {
+    set data [get_pins -quiet -of_objects $cell -filter "direction==input && name==D"]
+    if {[llength $data] != 1} {
+      continue
+    }
+    set slack [get_property $data slack_max]
+    if {$slack eq "" || abs($slack) > 1e20} {
+      continue
+    }
+    if {[llength $worst] == 0 || $slack < [lindex $worst 0]} {
+      set worst [list $slack $data]
+    }
+  }
+  return $worst
+}
+
 proc stage_slacks {stages} {
   set slacks [dict create]
   dict for {stage cells} $stages {
-    set worst ""
-    foreach cell $cells {
-      set data [get_pins -quiet -of_objects $cell -filter "direction==input && name==D"]
-      if {[llength $data] != 1} {
-        continue
-      }
-      set slack [get_property $data slack_max]
-      if {$slack eq "" || $slack > 1e20} {
-        continue
-      }
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-    if {$worst ne ""} {
-      dict set slacks $stage $worst
+    set worst [stage_worst $cells]
+    if {[llength $worst] > 0} {
+      dict set slacks $stage [lindex $worst 0]
     }
   }
   return $slacks
+}
+
+# Lowest and highest slack over A0 and the stages after the SRAM reads, as
+# the stage table counts them
+proc balanced_range {slacks} {
+  set values {}
+  dict for {stage slack} $slacks {
+    if {$stage == 0 || $stage >= 4} {
+      lappend values $slack
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
 # CHAIN SOLVE
@@ -39,8 +58,7 @@ proc stage_slacks {stages} {
 # delay of a stage, up to its limit. For a floor L, the smallest delays
 # that lift every stage of the chain to L follow stage by stage:
 # d(k) = max(0, L - s(k) + d(k-1)). The highest floor that no limit stops
-# is searched in 2 ps steps. Stages above the floor keep their slack here,
-# and power recovery later takes what they have over the band.
+# is searched in 2 ps steps. Stages above the floor keep their slack.
 proc solve_stage_delays {slacks chain limits} {
   set first [lindex $chain 0]
   set floor [tcl::mathfunc::max {*}[dict values $slacks]]
@@ -212,14 +230,7 @@ proc solve_stage_window {slacks chain limits anchor} {
 }
 
 # SPREAD
-# Over A0 and the stages after the SRAM reads, as the stage table counts it
 proc stage_spread {} {
-  set slacks [stage_slacks [stage_registers]]
-  set values {}
-  dict for {stage slack} $slacks {
-    if {$stage == 0 || $stage >= 4} {
-      lappend values $slack
-    }
-  }
-  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  lassign [balanced_range [stage_slacks [stage_registers]]] lowest highest
+  return [expr {$highest - $lowest}]
 }

@@ -1,4 +1,4 @@
-# Sourced by the ECO stage inside its incremental route, on the routed
+# Sourced by the trim stage inside its incremental route, on the routed
 # database with its extraction. Where the association stages still spread
 # over the trim window, the stage clocks are delayed again, now from the
 # extracted slacks, and a stage left under the window gets low threshold
@@ -29,14 +29,6 @@ foreach stage [lsort -integer [dict keys $stages]] {
 set last [lindex $chain end]
 set feeding [lindex $chain end-1]
 
-proc balanced_spread {slacks chain} {
-  set values [list [dict get $slacks 0]]
-  foreach stage [lrange $chain 1 end] {
-    lappend values [dict get $slacks $stage]
-  }
-  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-
 proc print_stage_slacks {title slacks} {
   puts $title
   foreach stage [lsort -integer [dict keys $slacks]] {
@@ -51,23 +43,6 @@ proc print_stage_slacks {title slacks} {
 # ceiling gives the low threshold cells on its worst path back their
 # regular twins, which saves leakage, until it is under the ceiling. Twins
 # keep the footprint, so no wire changes.
-proc worst_stage_pin {cells} {
-  set worst ""
-  set worst_pin ""
-  foreach cell $cells {
-    set pin [get_pins -quiet -of_objects $cell -filter "direction==input && name==D"]
-    if {[llength $pin] != 1} {
-      continue
-    }
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && abs($slack) < 1e20 && ($worst eq "" || $slack < $worst)} {
-      set worst $slack
-      set worst_pin $pin
-    }
-  }
-  return $worst_pin
-}
-
 proc swap_worst_path {pin from to} {
   sta::redirect_string_begin
   report_checks -path_delay max -format json -to $pin -group_path_count 1
@@ -89,51 +64,49 @@ proc swap_worst_path {pin from to} {
   return $changed
 }
 
+# Swaps along one stage's worst path while its slack stays on the wrong
+# side of the bound, and returns the number of cells changed
+proc swap_stage {stages stage slacks_name below bound from to swaps_max verb} {
+  upvar $slacks_name slacks
+  set cells [dict get $stages $stage]
+  set swaps 0
+  while {$swaps < $swaps_max} {
+    set slack [dict get $slacks $stage]
+    if {$below ? $slack >= $bound : $slack <= $bound} {
+      break
+    }
+    set changed [swap_worst_path [lindex [stage_worst $cells] 1] $from $to]
+    if {$changed == 0} {
+      break
+    }
+    incr swaps $changed
+    dict set slacks $stage [lindex [stage_worst $cells] 0]
+  }
+  if {$swaps > 0} {
+    puts [format "  A%-3d %d cells to %s threshold, slack now %.1f ps" $stage $swaps $verb [dict get $slacks $stage]]
+  }
+  return $swaps
+}
+
 proc trim_thresholds {stages chain window swaps_max} {
   set slacks [stage_slacks $stages]
-  lassign [balanced_spread $slacks $chain] lowest highest
-  set edits 0
   set balanced [concat 0 [lrange $chain 1 end]]
+  set edits 0
   # Lift the lowest first, against the highest as it stands
-  set floor [expr {$highest - $window}]
+  lassign [balanced_range $slacks] lowest highest
   foreach stage $balanced {
-    set swaps 0
-    while {[dict get $slacks $stage] < $floor && $swaps < $swaps_max} {
-      set changed [swap_worst_path [worst_stage_pin [dict get $stages $stage]] R L]
-      if {$changed == 0} {
-        break
-      }
-      incr swaps $changed
-      dict set slacks $stage [dict get [stage_slacks [dict create $stage [dict get $stages $stage]]] $stage]
-    }
-    if {$swaps > 0} {
-      puts [format "  A%-3d %d cells to low threshold, slack now %.1f ps" $stage $swaps [dict get $slacks $stage]]
-    }
-    incr edits $swaps
+    incr edits [swap_stage $stages $stage slacks 1 [expr {$highest - $window}] R L $swaps_max low]
   }
   # Then bring the highest down toward the lowest as it now stands
-  lassign [balanced_spread $slacks $chain] lowest highest
-  set ceiling [expr {$lowest + $window}]
+  lassign [balanced_range $slacks] lowest highest
   foreach stage $balanced {
-    set swaps 0
-    while {[dict get $slacks $stage] > $ceiling && $swaps < $swaps_max} {
-      set changed [swap_worst_path [worst_stage_pin [dict get $stages $stage]] L R]
-      if {$changed == 0} {
-        break
-      }
-      incr swaps $changed
-      dict set slacks $stage [dict get [stage_slacks [dict create $stage [dict get $stages $stage]]] $stage]
-    }
-    if {$swaps > 0} {
-      puts [format "  A%-3d %d cells to regular threshold, slack now %.1f ps" $stage $swaps [dict get $slacks $stage]]
-    }
-    incr edits $swaps
+    incr edits [swap_stage $stages $stage slacks 0 [expr {$lowest + $window}] L R $swaps_max regular]
   }
   return $edits
 }
 
 set slacks [stage_slacks $stages]
-lassign [balanced_spread $slacks $chain] lowest highest
+lassign [balanced_range $slacks] lowest highest
 print_stage_slacks [format "STAGE TRIM: routed stage slacks, spread %.1f ps" [expr {$highest - $lowest}]] $slacks
 set trim_edits 0
 
@@ -185,11 +158,11 @@ if {$highest - $lowest > $trim_window && $trim_clocks} {
 
   incr trim_edits [trim_thresholds $stages $chain $trim_window $trim_swaps_max]
   set slacks [stage_slacks $stages]
-  lassign [balanced_spread $slacks $chain] lowest highest
+  lassign [balanced_range $slacks] lowest highest
   print_stage_slacks [format "STAGE TRIM: after the edits, spread %.1f ps before routing" [expr {$highest - $lowest}]] $slacks
 } elseif {$highest - $lowest > $trim_window} {
   incr trim_edits [trim_thresholds $stages $chain $trim_window $trim_swaps_max]
   set slacks [stage_slacks $stages]
-  lassign [balanced_spread $slacks $chain] lowest highest
+  lassign [balanced_range $slacks] lowest highest
   print_stage_slacks [format "STAGE TRIM: after threshold twins, spread %.1f ps" [expr {$highest - $lowest}]] $slacks
 }
