@@ -24,7 +24,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export SYNTH_DIR RTL_FILES
 
-.PHONY: all synth floorplan place place-check cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts check-views check-cases reset-sim scan-sim sim-cases own-checks ci signoff clean FORCE
+.PHONY: all synth floorplan place place-check cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers check-views check-cases reset-sim scan-sim sim-cases own-checks ci signoff clean FORCE
 all: final
 
 # STAMPS
@@ -163,11 +163,23 @@ stage-table-place: $(PNR_DIR)/3_place.odb
 stage-table-cts: $(PNR_DIR)/4_cts.odb
 	LAYOUT=$(PNR_DIR)/4_cts.def TABLE=$(BUILD)/reports/stage_slack_cts.txt $(OPENROAD) scripts/stage_slack.tcl || [ $$? -eq 3 ]
 
+# The routed tables before and after the trim, with the flow's extraction
+stage-table-route: $(PNR_DIR)/5_route.odb
+	LAYOUT=$(PNR_DIR)/5_route.def SPEF=$(PNR_DIR)/5_route.spef TABLE=$(BUILD)/reports/stage_slack_route.txt $(OPENROAD) scripts/stage_slack.tcl || [ $$? -eq 3 ]
+
+stage-table-trim: $(PNR_DIR)/5_trim.odb
+	LAYOUT=$(PNR_DIR)/5_trim.def SPEF=$(PNR_DIR)/5_trim.spef TABLE=$(BUILD)/reports/stage_slack_trim.txt $(OPENROAD) scripts/stage_slack.tcl || [ $$? -eq 3 ]
+
 check-views: $(PNR_DIR)/7_final.odb
 	$(OPENROAD) scripts/check_views.tcl
 
 check-cases:
 	sh scripts/test_checks.sh
+
+# Hold buffers by the stage and mode that inserted them, and those left in the layout
+hold-buffers: $(PNR_DIR)/7_final.odb
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/hold_buffers.py $(LOG_DIR) $(PNR_DIR)/7_final.def | tee $(BUILD)/reports/hold_buffers.txt
 
 reset-sim: $(NETLIST)
 	$(RESET_SIM) $(SIM_DIR)/reset_rtl 1 rtl
@@ -183,7 +195,7 @@ sim-cases:
 	! $(SCAN_SIM) $(SIM_DIR)/case_scan tests/cases/scan_tiny.v tests/cases/scan_tiny_chains.tsv
 	! $(SCAN_SIM) $(SIM_DIR)/case_short tests/cases/scan_tiny.v tests/cases/scan_tiny_short.tsv
 
-own-checks: check-floorplan check-outline check-fanout check-vt stage-slack check-views reset-sim scan-sim check-cases sim-cases
+own-checks: check-floorplan check-outline check-fanout check-vt stage-slack check-views reset-sim scan-sim check-cases sim-cases hold-buffers
 
 # The whole sign-off: every stage to the final views, the sign-off command, then the own checks.
 # Each step runs even when one before it failed, and the target fails if any did.

@@ -5,10 +5,13 @@ set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$pnr_dir/7_final.spe
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : $sdc_func}]
 set table [expr {[info exists ::env(TABLE)] ? $::env(TABLE) : "$build/views/${design}_stage_slack.txt"}]
 # A placed or clock-tree layout (DEF) instead, with placement parasitics,
-# and with ideal clocks for a placed one
+# and with ideal clocks for a placed one; or a routed layout with SPEF set
 set database [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : ""}]
 set ideal [expr {[info exists ::env(IDEAL)] && $::env(IDEAL)}]
 set inputs [expr {$database eq "" ? [list $netlist $spef $sdc] : [list $database $sdc]}]
+if {$database ne "" && [info exists ::env(SPEF)]} {
+  lappend inputs $spef
+}
 foreach input $inputs {
   if {![file exists $input]} {
     puts "FAIL missing input $input"
@@ -39,9 +42,15 @@ if {$database eq ""} {
   if {!$ideal} {
     set_propagated_clock [all_clocks]
   }
-  set_layer_parasitics
-  estimate_parasitics -placement
-  set source "layout $database, placement parasitics, [expr {$ideal ? {ideal} : {propagated}}] clocks"
+  if {[info exists ::env(SPEF)]} {
+    # A routed layout, with the flow's extraction of it
+    read_spef $spef
+    set source "layout $database, parasitics $spef, [expr {$ideal ? {ideal} : {propagated}}] clocks"
+  } else {
+    set_layer_parasitics
+    estimate_parasitics -placement
+    set source "layout $database, placement parasitics, [expr {$ideal ? {ideal} : {propagated}}] clocks"
+  }
 }
 
 # WORST SETUP SLACK OF EACH STAGE

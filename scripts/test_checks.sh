@@ -42,6 +42,11 @@ expect_failure check_vt "SLVT share" \
   python3 scripts/check_vt.py --def tests/cases/bad_threshold_mix.def
 expect_failure check_fanout "a0_flop/QN drives 40 loads" \
   env DEF=tests/cases/bad_placement.def $openroad scripts/check_fanout.tcl
+bad_logs="$build/reports/check_cases/hold_logs"
+mkdir -p "$bad_logs"
+printf '[INFO RSZ-0032] Inserted 5 hold buffers.\n' > "$bad_logs/4_cts.log"
+expect_failure hold_buffers "missing log" \
+  python3 scripts/hold_buffers.py "$bad_logs"
 expect_failure stage_slack "stage slack spread" \
   env NETLIST=tests/cases/bad_stage_slack.v SPEF=tests/cases/bad_stage_slack.spef SDC=tests/cases/bad_stage_slack.sdc \
   TABLE="$build/reports/check_cases/stage_slack.txt" $openroad scripts/stage_slack.tcl
