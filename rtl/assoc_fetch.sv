@@ -44,7 +44,8 @@ module assoc_fetch #(
   output logic [9:0]       a3_surfel_id,
   output logic [7:0]       a3_tile,
   output logic [47:0]      a3_vertex,
-  output logic [35:0]      a3_normal
+  output logic [35:0]      a3_normal,
+  output logic [38:0]      a3_negated_normal   // -n_p, 13 bits a component, for the normal dot
 );
 
   // ---------------------------------------------------------------------------
@@ -286,6 +287,11 @@ module assoc_fetch #(
     a3_tile      <= a2_tile;
     a3_vertex    <= a2_vertex;
     a3_normal    <= a2_normal;
+    // The negation takes the pixel normal's spare time here, off the
+    // compute stage A4
+    for (int i = 0; i < 3; i++) begin
+      a3_negated_normal[13*i +: 13] <= -13'($signed(a2_normal[12*i +: 12]));
+    end
   end
 
 endmodule

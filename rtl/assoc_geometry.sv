@@ -14,6 +14,7 @@ module assoc_geometry (
   input  logic [7:0]  a3_tile,
   input  logic [47:0] a3_vertex,
   input  logic [35:0] a3_normal,
+  input  logic [38:0] a3_negated_normal,  // -n_p, formed in A3
   input  logic [83:0] a3_surfel,
 
   input  logic [11:0] cfg_normal_cos,
@@ -28,8 +29,8 @@ module assoc_geometry (
   output logic [9:0]  a8_surfel_id,
   output logic [7:0]  a8_tile,
   output logic        a8_normal_pass,
-  output logic [23:0] a8_distance_high,  // DIST_SQ - |d|^2 as the sum of two rows, bits [35:24] of each
-  output logic        a8_distance_carry, // carry into bit 24 of their sum
+  output logic [47:0] a8_distance_high,  // DIST_SQ - |d|^2 as the sum of two rows, bits [35:12] of each
+  output logic        a8_distance_carry, // carry into bit 12 of their sum
   output logic [15:0] a8_residual,     // signed, LSB 1/256 m
   output logic [15:0] a8_magnitude,    // |residual|, up to 32768
   output logic [47:0] a8_vertex,       // p, for the cross product
@@ -41,6 +42,7 @@ module assoc_geometry (
   logic signed [15:0] vertex [3];
   logic signed [15:0] surfel_position [3];
   logic signed [11:0] pixel_normal [3];
+  logic signed [12:0] negated_normal [3];
   logic signed [11:0] surfel_normal [3];
 
   always_comb begin
@@ -48,6 +50,7 @@ module assoc_geometry (
       vertex[i] = a3_vertex[16*i +: 16];
       surfel_position[i] = a3_surfel[16*i +: 16];
       pixel_normal[i] = a3_normal[12*i +: 12];
+      negated_normal[i] = a3_negated_normal[13*i +: 13];
       surfel_normal[i] = a3_surfel[48 + 12*i +: 12];
     end
   end
@@ -239,10 +242,9 @@ module assoc_geometry (
 
   assign {a8_skipped, a8_framing, a8_last, a8_index, a8_surfel_id, a8_tile} = a8_fields;
 
-  // A4 DIFFERENCE, NEGATED OPERANDS, BOOTH DIGITS OF NQ
+  // A4 DIFFERENCE, BOOTH DIGITS OF NQ
 
-  logic signed [16:0] a4_difference [3];     // p - q
-  logic signed [16:0] a4_negated [3];        // q - p
+  logic signed [16:0] a4_difference [3];     // d = p - q
   logic signed [11:0] a4_pixel_normal [3];
   logic signed [12:0] a4_negated_normal [3];
   logic        [3:0]  a4_digit [3][6];       // Booth digits of nq
@@ -253,9 +255,8 @@ module assoc_geometry (
   always_ff @(posedge a4_data_clk) begin
     for (int i = 0; i < 3; i++) begin
       a4_difference[i] <= 17'(vertex[i]) - 17'(surfel_position[i]);
-      a4_negated[i] <= 17'(surfel_position[i]) - 17'(vertex[i]);
       a4_pixel_normal[i] <= pixel_normal[i];
-      a4_negated_normal[i] <= -13'(pixel_normal[i]);
+      a4_negated_normal[i] <= negated_normal[i];
       for (int j = 0; j < 6; j++) begin
         a4_digit[i][j] <= normal_digit(surfel_normal[i], j);
         a4_normal_digit[i][j] <= normal_digit(surfel_normal[i], j);
@@ -265,7 +266,18 @@ module assoc_geometry (
     end
   end
 
-  // A5 RESIDUAL AND NORMAL DOT ROWS, BOOTH DIGITS OF D
+  // A5 RESIDUAL AND NORMAL DOT ROWS, BOOTH DIGITS OF D, -D
+
+  // A residual row of a negative digit takes the complement of d or 2d, and
+  // the 1 that completes it goes into the free bit 2j of row j + 1. The last
+  // digit's three ones are added as two bits at bit 10 of the constant row,
+  // whose bits under 17 are free.
+  function automatic logic [Width-1:0] complement_row(input logic [3:0] select, input logic [Width-1:0] multiplicand);
+    complement_row = ({Width{select[0]}} & multiplicand) | ({Width{select[1]}} & (multiplicand << 1))
+                   | ({Width{select[2]}} & ~multiplicand) | ({Width{select[3]}} & ~(multiplicand << 1));
+  endfunction
+
+  logic [2:0] last_correction;
 
   rows_t residual_rows;
   rows_t residual_reduced;
@@ -277,18 +289,25 @@ module assoc_geometry (
     normal_rows = '0;
     for (int i = 0; i < 3; i++) begin
       for (int j = 0; j < 6; j++) begin
-        residual_rows[6*i + j] = compact_row(booth_row(a4_digit[i][j], Width'(a4_difference[i]), Width'(a4_negated[i])), 18, 2*j);
+        residual_rows[6*i + j] = residual_rows[6*i + j] | compact_row(complement_row(a4_digit[i][j], Width'(a4_difference[i])), 18, 2*j);
+        if (j < 5) begin
+          residual_rows[6*i + j + 1][2*j] = a4_digit[i][j][2] | a4_digit[i][j][3];
+        end
         normal_rows[6*i + j] = compact_row(booth_row(a4_normal_digit[i][j], Width'(a4_pixel_normal[i]), Width'(a4_negated_normal[i])), 14, 2*j);
       end
+      last_correction[i] = a4_digit[i][5][2] | a4_digit[i][5][3];
     end
-    residual_rows[18] = ResidualConstant;
+    residual_rows[18] = ResidualConstant
+      | (Width'(^last_correction) << 10)
+      | (Width'((last_correction[0] & last_correction[1]) | (last_correction[0] & last_correction[2])
+                | (last_correction[1] & last_correction[2])) << 11);
     // The normal gate passes when n_p . nq less the limit is not negative
     normal_rows[18] = Width'(normal_limit_local);
-    residual_reduced = carry_save(residual_rows, 19, 6);
+    residual_reduced = carry_save(residual_rows, 19, 9);
     normal_reduced = carry_save(normal_rows, 19, 9);
   end
 
-  logic        [31:0] a5_residual_rows [6];
+  logic        [31:0] a5_residual_rows [9];
   logic        [25:0] a5_normal_rows [9];
   logic signed [16:0] a5_difference [3];
   logic signed [16:0] a5_negated [3];
@@ -297,7 +316,7 @@ module assoc_geometry (
   logic signed [15:0] a5_vertex [3];
 
   always_ff @(posedge a5_data_clk) begin
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 9; k++) begin
       a5_residual_rows[k] <= residual_reduced[k][31:0];
     end
     for (int k = 0; k < 9; k++) begin
@@ -305,7 +324,7 @@ module assoc_geometry (
     end
     for (int i = 0; i < 3; i++) begin
       a5_difference[i] <= a4_difference[i];
-      a5_negated[i] <= a4_negated[i];
+      a5_negated[i] <= -a4_difference[i];
       for (int j = 0; j < 9; j++) begin
         a5_distance_digit[i][j] <= difference_digit(a4_difference[i], j);
       end
@@ -327,13 +346,13 @@ module assoc_geometry (
   always_comb begin
     residual_rows_a6 = '0;
     normal_rows_a6 = '0;
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 9; k++) begin
       residual_rows_a6[k] = Width'(a5_residual_rows[k]);
     end
     for (int k = 0; k < 9; k++) begin
       normal_rows_a6[k] = Width'(a5_normal_rows[k]);
     end
-    residual_reduced_a6 = carry_save(residual_rows_a6, 6, 2);
+    residual_reduced_a6 = carry_save(residual_rows_a6, 9, 3);
     normal_reduced_a6 = carry_save(normal_rows_a6, 9, 3);
 
     distance_rows = '0;
@@ -346,14 +365,14 @@ module assoc_geometry (
     distance_reduced = carry_save(distance_rows, 28, 13);
   end
 
-  logic [31:0] a6_residual_rows [2];
+  logic [31:0] a6_residual_rows [3];
   logic [25:0] a6_normal_rows [3];
   logic [35:0] a6_distance_rows [13];
   logic signed [11:0] a6_surfel_normal [3];
   logic signed [15:0] a6_vertex [3];
 
   always_ff @(posedge a6_data_clk) begin
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < 3; k++) begin
       a6_residual_rows[k] <= residual_reduced_a6[k][31:0];
     end
     for (int k = 0; k < 3; k++) begin
@@ -374,6 +393,8 @@ module assoc_geometry (
   rows_t distance_reduced_a7;
   rows_t normal_rows_a7;
   rows_t normal_reduced_a7;
+  rows_t residual_rows_a7;
+  rows_t residual_reduced_a7;
   logic [25:0] normal_margin;
 
   always_comb begin
@@ -388,6 +409,11 @@ module assoc_geometry (
     end
     normal_reduced_a7 = carry_save(normal_rows_a7, 3, 2);
     normal_margin = normal_reduced_a7[0][25:0] + normal_reduced_a7[1][25:0];
+    residual_rows_a7 = '0;
+    for (int k = 0; k < 3; k++) begin
+      residual_rows_a7[k] = Width'(a6_residual_rows[k]);
+    end
+    residual_reduced_a7 = carry_save(residual_rows_a7, 3, 2);
   end
 
   logic signed [31:0] a7_residual_sum;
@@ -397,7 +423,7 @@ module assoc_geometry (
   logic signed [15:0] a7_vertex [3];
 
   always_ff @(posedge a7_data_clk) begin
-    a7_residual_sum <= a6_residual_rows[0] + a6_residual_rows[1];
+    a7_residual_sum <= residual_reduced_a7[0][31:0] + residual_reduced_a7[1][31:0];
     for (int k = 0; k < 4; k++) begin
       a7_distance_rows[k] <= distance_reduced_a7[k];
     end
@@ -421,7 +447,7 @@ module assoc_geometry (
   logic        [15:0] magnitude;
   rows_t distance_rows_a8;
   rows_t distance_reduced_a8;
-  logic [24:0] distance_low;
+  logic [12:0] distance_low;
 
   always_comb begin
     residual_shifted = 21'(a7_residual_sum >>> 11);
@@ -446,13 +472,13 @@ module assoc_geometry (
     end
     distance_reduced_a8 = carry_save(distance_rows_a8, 4, 2);
     // The sign is finished in A9, from the upper bits and this carry
-    distance_low = 25'(distance_reduced_a8[0][23:0]) + 25'(distance_reduced_a8[1][23:0]);
+    distance_low = 13'(distance_reduced_a8[0][11:0]) + 13'(distance_reduced_a8[1][11:0]);
   end
 
   always_ff @(posedge a8_data_clk) begin
     a8_normal_pass <= a7_normal_pass;
-    a8_distance_high <= {distance_reduced_a8[1][35:24], distance_reduced_a8[0][35:24]};
-    a8_distance_carry <= distance_low[24];
+    a8_distance_high <= {distance_reduced_a8[1][35:12], distance_reduced_a8[0][35:12]};
+    a8_distance_carry <= distance_low[12];
     a8_residual <= residual;
     a8_magnitude <= magnitude;
     for (int i = 0; i < 3; i++) begin

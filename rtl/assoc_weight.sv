@@ -13,7 +13,7 @@ module assoc_weight (
   input  logic [9:0]  a8_surfel_id,
   input  logic [7:0]  a8_tile,
   input  logic        a8_normal_pass,
-  input  logic [23:0] a8_distance_high,
+  input  logic [47:0] a8_distance_high,
   input  logic        a8_distance_carry,
   input  logic [15:0] a8_residual,
   input  logic [15:0] a8_magnitude,
@@ -268,12 +268,12 @@ module assoc_weight (
   logic [35:0] a14_surfel_normal;
 
   // Sign of DIST_SQ - |d|^2, from the upper bits of its two rows
-  logic [11:0] distance_margin;
+  logic [23:0] distance_margin;
   logic        distance_pass;
 
   always_comb begin
-    distance_margin = a8_distance_high[11:0] + a8_distance_high[23:12] + 12'(a8_distance_carry);
-    distance_pass = ~distance_margin[11];
+    distance_margin = a8_distance_high[23:0] + a8_distance_high[47:24] + 24'(a8_distance_carry);
+    distance_pass = ~distance_margin[23];
   end
 
   always_ff @(posedge a9_data_clk) begin

@@ -245,6 +245,7 @@ module saluzzo_icp #(
   logic [7:0]  a3_tile;
   logic [47:0] a3_vertex;
   logic [35:0] a3_normal;
+  logic [38:0] a3_negated_normal;
   logic [83:0] a3_surfel;
 
   assoc_fetch #(
@@ -280,7 +281,8 @@ module saluzzo_icp #(
     .a3_surfel_id     (a3_surfel_id),
     .a3_tile          (a3_tile),
     .a3_vertex        (a3_vertex),
-    .a3_normal        (a3_normal)
+    .a3_normal        (a3_normal),
+    .a3_negated_normal (a3_negated_normal)
   );
 
   surfel_store u_surfel_store (
@@ -305,7 +307,7 @@ module saluzzo_icp #(
   logic [9:0]  a8_surfel_id;
   logic [7:0]  a8_tile;
   logic        a8_normal_pass;
-  logic [23:0] a8_distance_high;
+  logic [47:0] a8_distance_high;
   logic        a8_distance_carry;
   logic [15:0] a8_residual;
   logic [15:0] a8_magnitude;
@@ -340,6 +342,7 @@ module saluzzo_icp #(
     .a3_tile          (a3_tile),
     .a3_vertex        (a3_vertex),
     .a3_normal        (a3_normal),
+    .a3_negated_normal (a3_negated_normal),
     .a3_surfel        (a3_surfel),
     .cfg_normal_cos   (cfg_normal_cos),
     .cfg_dist_sq      (cfg_dist_sq),
