@@ -97,6 +97,7 @@ global_route -start_incremental
 
 if {$stage_trim} {
   set trim_clocks $stage_clock_delays
+  set trim_repair 1
   source flow/stage_trim.tcl
 }
 
@@ -114,6 +115,8 @@ if {$hold_after_trim < 0} {
   unset_case_analysis [get_ports dft_scan_en]
   repair_timing -hold -hold_margin 10
   set_case_analysis 0 [get_ports dft_scan_en]
+} else {
+  puts [format "%s: hold repair not needed, worst hold slack %.1f ps" $stage_name $hold_after_trim]
 }
 
 # Only new and resized cells move: the cells that stood before are locked
@@ -219,6 +222,7 @@ set_propagated_clock [all_clocks]
 set trim_edits 0
 if {$stage_trim} {
   set trim_clocks 0
+  set trim_repair 0
   set trim_window 90
   source flow/stage_trim.tcl
 }

@@ -1,17 +1,26 @@
 # Sourced by the trim stage inside its incremental route, on the routed
 # database with its extraction. Where the association stages still spread
-# over the trim window, the stage clocks are delayed again, now from the
-# extracted slacks, and a stage left under the window gets low threshold
-# twins on its worst paths, which keep their footprint and wires.
+# over the trim window, each stage under the window's floor is repaired up
+# to it where routing follows, and a stage still under it gets low
+# threshold twins on its worst paths, which keep their footprint and wires.
+# Stage clock delays (stage_clock_delays in the flow settings, off) would
+# come first; they are the means of run 10 and are not used.
 
-# The caller may set trim_window (ps, inside the 100 ps target) and
-# trim_clocks (0 for threshold twins alone, which need no routing).
+# The caller may set trim_window (ps, inside the 100 ps target),
+# trim_clocks (0 for threshold twins alone, which need no routing) and
+# trim_repair (1 where routing follows, so that timing repair may size and
+# buffer the stages under the window).
 if {![info exists trim_window]} {
   set trim_window 80
 }
 if {![info exists trim_clocks]} {
   set trim_clocks 1
 }
+if {![info exists trim_repair]} {
+  set trim_repair 0
+}
+# The constraints' setup uncertainty, which the stage repair adds its floor to
+set setup_uncertainty 30
 set trim_buffer BUFx4_ASAP7_75t_R
 set trim_buffers_max 4           ;# per stage, about 140 ps at SS
 set trim_swaps_max 60            ;# threshold swaps per stage
@@ -39,10 +48,9 @@ proc print_stage_slacks {title slacks} {
 # THRESHOLD TWINS
 # A stage under the window's floor takes the worst path to its registers
 # and gives each regular threshold cell on it its low threshold twin, until
-# it reaches the floor or the path has none left. A stage over the window's
-# ceiling gives the low threshold cells on its worst path back their
-# regular twins, which saves leakage, until it is under the ceiling. Twins
-# keep the footprint, so no wire changes.
+# it reaches the floor or the path has none left. Twins keep the footprint,
+# so no wire changes. No stage is slowed toward the window: a stage over it
+# keeps its cells.
 proc swap_worst_path {pin from to} {
   sta::redirect_string_begin
   report_checks -path_delay max -format json -to $pin -group_path_count 1
@@ -88,19 +96,50 @@ proc swap_stage {stages stage slacks_name below bound from to swaps_max verb} {
   return $swaps
 }
 
+# STAGE REPAIR
+# Every stage under the window's floor is shown to timing repair as failing
+# by its distance to the floor: its registers' clock pins take the floor as
+# more setup uncertainty, and the repair sizes, swaps and buffers the paths
+# into them as it does any failing path, until they meet the floor. It may
+# downsize a cell beside a worst path to unload it, but it slows no stage
+# toward the window. The pins' own uncertainty is then removed, so that the
+# constraints' applies again.
+proc lift_stages {stages window uncertainty} {
+  set slacks [stage_slacks $stages]
+  lassign [balanced_range $slacks] lowest highest
+  set floor [expr {$highest - $window}]
+  set lifted {}
+  dict for {stage slack} $slacks {
+    if {!($stage == 0 || $stage >= 4) || $slack >= $floor} {
+      continue
+    }
+    set clock_pins [get_pins -of_objects [dict get $stages $stage] -filter "direction==input && is_clock"]
+    set_clock_uncertainty -setup [expr {$uncertainty + $floor}] $clock_pins
+    lappend lifted $stage $clock_pins
+    puts [format "stage repair: A%d at %.1f ps, %.1f ps under the floor %.1f ps" $stage $slack [expr {$floor - $slack}] $floor]
+  }
+  if {[llength $lifted] == 0} {
+    return 0
+  }
+  repair_timing -setup -setup_margin 0
+  foreach {stage clock_pins} $lifted {
+    unset_clock_uncertainty -setup $clock_pins
+  }
+  set slacks [stage_slacks $stages]
+  foreach {stage clock_pins} $lifted {
+    puts [format "  A%-3d after the repair %.1f ps" $stage [dict get $slacks $stage]]
+  }
+  return [expr {[llength $lifted] / 2}]
+}
+
 proc trim_thresholds {stages chain window swaps_max} {
   set slacks [stage_slacks $stages]
   set balanced [concat 0 [lrange $chain 1 end]]
   set edits 0
-  # Lift the lowest first, against the highest as it stands
+  # Lift the lowest, against the highest as it stands
   lassign [balanced_range $slacks] lowest highest
   foreach stage $balanced {
     incr edits [swap_stage $stages $stage slacks 1 [expr {$highest - $window}] R L $swaps_max low]
-  }
-  # Then bring the highest down toward the lowest as it now stands
-  lassign [balanced_range $slacks] lowest highest
-  foreach stage $balanced {
-    incr edits [swap_stage $stages $stage slacks 0 [expr {$lowest + $window}] L R $swaps_max regular]
   }
   return $edits
 }
@@ -161,6 +200,9 @@ if {$highest - $lowest > $trim_window && $trim_clocks} {
   lassign [balanced_range $slacks] lowest highest
   print_stage_slacks [format "STAGE TRIM: after the edits, spread %.1f ps before routing" [expr {$highest - $lowest}]] $slacks
 } elseif {$highest - $lowest > $trim_window} {
+  if {$trim_repair} {
+    incr trim_edits [lift_stages $stages $trim_window $setup_uncertainty]
+  }
   incr trim_edits [trim_thresholds $stages $chain $trim_window $trim_swaps_max]
   set slacks [stage_slacks $stages]
   lassign [balanced_range $slacks] lowest highest
