@@ -17,16 +17,19 @@ read_spef $pnr_dir/$stage_input.spef
 
 set block [ord::get_db_block]
 
-# Setup and the electrical limits count in the functional mode, and hold
-# with the scan enable free as well, which takes in the shift paths.
+# Setup counts in the functional mode. Hold and the electrical limits count
+# with the scan enable free: hold takes in the shift paths, and the scan
+# enable's own nets, which the functional mode holds constant, are left out
+# of the slew and capacitance counts under it, where the sign-off checks
+# them in both modes (run 14 left one such pin at 351 ps against 320 ps).
 proc violation_counts {} {
   set counts [dict create]
   dict set counts setup_wns [worst_slack -max]
   dict set counts setup_tns [total_negative_slack -max]
+  unset_case_analysis [get_ports dft_scan_en]
   dict set counts slew [sta::max_slew_violation_count]
   dict set counts capacitance [sta::max_capacitance_violation_count]
   dict set counts fanout [sta::max_fanout_violation_count]
-  unset_case_analysis [get_ports dft_scan_en]
   dict set counts hold_wns [worst_slack -min]
   dict set counts hold_tns [total_negative_slack -min]
   set_case_analysis 0 [get_ports dft_scan_en]
@@ -42,7 +45,9 @@ proc print_counts {title counts} {
 
 set before [violation_counts]
 print_counts "BEFORE [string toupper $stage_name]" $before
+unset_case_analysis [get_ports dft_scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set_case_analysis 0 [get_ports dft_scan_en]
 report_checks -path_delay min_max -group_path_count 5 -format end
 
 # STAGE BALANCE
@@ -104,7 +109,9 @@ if {$stage_trim} {
 # Each repair runs only where its own check fails, because hold repair
 # also pads ends that already meet hold. Hold is judged again after the
 # stage trim, whose clock delays can take hold slack.
+unset_case_analysis [get_ports dft_scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports dft_scan_en]
 if {[dict get $before setup_wns] < 0} {
   repair_timing -setup -setup_margin 0
 }
@@ -242,5 +249,7 @@ if {$trim_edits > 0} {
     print_counts "AFTER THRESHOLD TWINS" [violation_counts]
   }
 }
+unset_case_analysis [get_ports dft_scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set_case_analysis 0 [get_ports dft_scan_en]
 report_checks -path_delay min_max -group_path_count 5 -format end
