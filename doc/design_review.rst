@@ -70,12 +70,16 @@ covers it. Bench runs are named by their ``+test`` argument.
        over 480 to 780 ps against a 100 ps target.
      - major
      - Latency 16, twelve compute stages of about even logic, and every
-       stage through A16 does real work. After routing, a trim stage gives
-       the lowest stages low-threshold twins on their worst paths.
-     - stage table on the placed, post-tree and routed layouts. Still
-       open: stage clock delays met the target in run 10 (77.1 ps) but
-       broke the port skew window and were turned off; the release figure
-       is in the pending list (runs records 07 and 08)
+       stage through A16 does real work. No negation in A4, the residual's
+       adder levels spread over A5 to A7 and the distance sign split
+       between A8 and A9 (second re-cut). After routing, the trim stage
+       repairs every stage under its window's floor up to it and gives a
+       stage still under it low-threshold twins; no stage is slowed toward
+       the band, and stage clock delays are off.
+     - stage table on the placed, post-tree, routed and trimmed layouts
+       and on the final netlist (``make stage-slack``): 85.1 ps in run 14,
+       from A0 at 322.3 ps to A15 at 407.5 ps (runs records 07, 08 and
+       13)
    * - R8
      - The east band was 77% full before scan and 90 to 100% after.
      - major

@@ -109,22 +109,24 @@ named ``aK_``. The per-stage slack script finds the stages by these names.
      - index read data, lane select and ID decode to the surfel banks'
        address and enable, in one cycle
    * - A3
-     - surfel read data select and register
+     - surfel read data select and register; -n_p from the pixel normal
    * - A4
-     - d = p - q and q - p, -n_p, Booth digits of nq
+     - d = p - q, Booth digits of nq
    * - A5
-     - residual rows, three carry-save levels, normal dot rows, two levels,
-       Booth digits of d
+     - residual rows, two carry-save levels to nine rows, normal dot rows,
+       two levels, Booth digits of d, -d
    * - A6
-     - residual rows to two, normal dot rows to three, squared-distance rows
-       against ``DIST_SQ``, two levels
+     - residual rows to three, normal dot rows to three, squared-distance
+       rows against ``DIST_SQ``, two levels
    * - A7
-     - residual sum, normal gate, distance rows to four
+     - residual rows to two and their sum, normal gate, distance rows to
+       four
    * - A8
      - residual shift, saturation and magnitude, distance rows to two and
-       the carry out of their lower 24 bits
+       the carry out of their lower 12 bits
    * - A9
-     - distance gate, Huber compare, divider step 1, inlier
+     - distance gate from the upper 24 bits, Huber compare, divider step 1,
+       inlier
    * - A10
      - divider step 2
    * - A11
@@ -142,26 +144,56 @@ named ``aK_``. The per-stage slack script finds the stages by these names.
 
 The latency is 16 cycles for every pixel, the limit. The stage-balance
 target asks every stage outside the SRAM reads (A0 and A4 to A16) to end
-within 100 ps of the others in routed setup slack. A0 is set by the 400 ps
-input budget, so the compute stages are cut to carry about 500 ps of logic
-each at SS rather than to fill the period.
+within 100 ps of the others in routed setup slack. The compute stages are
+cut to carry about 500 ps of logic each at SS rather than to fill the
+period, so that they end near the two stages that logic does not set:
+
+- A0 holds the pixel input registers with no logic in front of them. Its
+  slack is the 400 ps input budget less the input buffer and the hold
+  buffers that the input's hold budget of 0 asks for where the registers'
+  clock arrives after the mean. Routed before the trim it came to 250 and
+  280 ps in the two rounds of the second re-cut, at the low edge of the
+  compute stages and never above them, so no logic stands in front of
+  it; the trim lifts it with the compute stages.
+- A16 is the pair output register. Its worst path is the synchronous
+  clear from the core reset synchronizer through the reset distribution
+  (about 450 to 550 ps of buffers), not the record masking. Routed before
+  the trim it came to 250 and 331 ps, inside the compute stages' range,
+  so the clear stays as it is; a pipelined reset would change the reset
+  timing that the specification gives.
+
+How the compute stages are cut:
 
 - Products are formed as radix-4 Booth rows and added in carry-save form,
   at most three levels of full adders per stage, with one carry-propagate
   adder at the end of each sum.
 - Rows do not carry their sign extension. Each row's sign bit is flipped
   and one constant per sum takes the difference.
+- A row of a negative Booth digit takes the complement of its multiplicand
+  (or of twice it), and the one that completes it goes into a free low bit
+  of the next row; the last digits' ones go in as two bits of the constant
+  row. So the residual needs d alone, and A4 forms no negation: -n_p is
+  formed in A3, where the pixel normal has over 600 ps to spare, and -d
+  for the distance rows in A5.
+- The residual rows take two adder levels in A5, three in A6 and the last
+  in A7 before their sum. The distance sign's carry is split at bit 12
+  between A8 and A9.
 - The divider is non-restoring, one step per stage. The sign of each
   partial remainder is the quotient bit that restoring division gives.
 - Synthesis spends spare time on area, so it holds a 520 ps margin on the
-  data inputs of the stage registers.
-- Placement and routing still scatter stages of equal logic by up to
-  100 ps. After routing, a trim stage works from the extracted slacks and
-  gives the stages left lowest the low-threshold twins of the cells on
-  their worst paths, which keep their footprint and wires. The flow can
-  also delay the clocks of whole stages (``stage_clock_delays`` in the
-  flow settings), but that moves the mean clock arrival from which the
-  port budgets count, and it is off.
+  data inputs of the stage registers. A 600 ps margin was tried on both
+  cuts and left the post-tree spread wider (234.6 ps on the second cut's
+  first round); it is not used.
+- Placement and routing still scatter stages of equal logic: the seven
+  divider steps, one 17-bit add or subtract each, ended 90 ps apart in
+  the routed second re-cut (A14 286.9, A10 376.5 ps). After routing, the
+  trim stage shows every stage under its window's floor (the highest
+  stage less 80 ps) to timing repair as failing by that floor, and the
+  repair sizes and swaps cells on its paths until they meet it;
+  low-threshold twins follow on a stage still under. No stage is slowed
+  toward the band. The flow can also delay the clocks of whole stages
+  (``stage_clock_delays`` in the flow settings), but that moves the mean
+  clock arrival from which the port budgets count, and it is off.
 
 The thresholds are copied into registers inside the datapath next to their
 comparators. Software writes them between tiles, so the copy being one
@@ -370,7 +402,10 @@ set from the frozen netlist and stays fixed, to match the SoC slot.
 The freeze was reopened once, for the stage balance (a 16-cycle cut of the
 association stages) and for the configuration reset (a held reset and an
 acknowledge only for a request still held). It is declared again at the
-commit of the run 10 layout. The outline above did not move.
+commit of the run 10 layout. It was reopened a second time for release
+1.1, for the second re-cut of the association stages that the stage
+tables of the release layout called for, and is declared a third time at
+commit 694c537 (run 14). The outline above did not move.
 
 .. list-table::
    :header-rows: 1
@@ -378,19 +413,25 @@ commit of the run 10 layout. The outline above did not move.
    * - Figure
      - First freeze
      - Second freeze
+     - Third freeze
    * - synthesized cells, scan flops included, before taps, buffers and
        fill
      - 52,293 (8,783.9 um2)
      - 53,670 (9,624.3 um2), 14,541 registers
+     - 53,559 (9,640.2 um2), 14,681 registers
    * - starting utilization of the fixed core, cells and macros
      - 53.1%
+     - 54.7%
      - 54.7%
    * - placed cells and utilization, without fill and taps
      - 55,349
      - 57,134, 55.3%
+     - 57,087, 55.3% (components of the placed DEF; the same count
+       gives 57,269 for the second freeze's layout)
    * - routed design area with macros, flow
      - 29,447 um2 (56%)
      - 30,950 um2 (59%)
+     - 30,051 um2 (57%)
 
 Power
 -----

@@ -122,6 +122,22 @@ names the commit its netlist and scripts came from.
      - 1 track on 1 edge
      - 0
      - 11,402
+   * - 13, re-cut round 1, stage repair in the trim
+     - working tree on 9c874ff
+     - final views, no sign-off
+     - +2.0 (flow)
+     - +3.8 (flow)
+     - 0
+     - 0
+     - 10,966
+   * - 14, release 1.1, re-cut round 2
+     - 92a2f68, clean build
+     - whole sign-off
+     - +22.9 (flow), +31.7 (sign-off)
+     - +3.4 (flow), +2.1 at FF (sign-off)
+     - 0
+     - 0
+     - 10,885
 
 Records
 -------
@@ -139,5 +155,8 @@ Records
   stage clocks and the trim after routing.
 - ``r12_release.rst``: the whole sign-off of the release, with its verdict
   lines and the own checks.
+- ``r13_release_1_1.rst``: runs 13 and 14, the second re-cut of the
+  association stages, the trim's stage repair, the stage tables of each
+  round and the whole sign-off of release 1.1.
 - ``signoff.csv``: figures of the last run made with ``--record``, written
   by the sign-off command.

@@ -116,7 +116,7 @@ figures; the drc check judged 114 of 567 windows, its own draw.
 Release run
 -----------
 
-On the same build, at commit ecd47e8 (tagged ``v1.0``, whose design and
+On the same build, at commit ecd47e8 (release 1.0, whose design and
 flow inputs are those of 0172ea3), ``signoff run
 signoff/saluzzo_icp.toml --release`` compared the record as well::
 
