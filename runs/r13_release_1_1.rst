@@ -547,3 +547,22 @@ spare, the top is one light stage (A15), and stages of equal logic still
 scatter by about 90 ps before the trim, so the trim's repair does the last
 part of the levelling. It lifted eight stages by 20.7 to 76.8 ps with 63
 resized cells and no hold buffer.
+
+Release run
+-----------
+
+On the same build, at commit 976d4ea (release 1.1, whose design and flow
+inputs are those of 92a2f68), ``signoff run signoff/saluzzo_icp.toml
+--release`` compared the record as well::
+
+  PASS  record       20 of 20 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 2082 s
+  SIGNOFF PASS saluzzo_icp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its mutants check set mutant 21 aside by its rule (its note: "set aside
+by rule, without proof, and redrawn: 21. Each changes only a RAM's idle
+pins, unused reads or order of words, or scan mode") and caught 30 of
+30, where
+the record run and the CI run of the same commit's sources counted it as
+a survivor; the mutant stays in the pending list. CI (``.ci/run`` on a
+clean clone with an empty HOME) passed on 976d4ea in 15 minutes.
