@@ -1,45 +1,97 @@
 #!/usr/bin/env python3
-"""Count the hold buffers of a build by the stage and mode that inserted them.
+"""Count the hold buffers of a build by the stage that inserted them and by class.
 
-Reads the layout stages' logs for the repair's count lines (RSZ-0032,
-'Inserted N hold buffers', and RSZ-0033 where a repair found nothing, or
-the incremental stages' own line where they skip the hold repair):
+The layout stages write each repair step between labelled lines:
 
-- tree, functional: the clock tree stage's setup repair, which also mends
-  hold with the scan enable held off (every count line of that log but the
-  last);
-- tree, scan shift: the clock tree stage's hold repair with the scan enable
-  free, which takes the shift paths in, and any functional path still short
-  (the log's last count line);
-- route, functional and route, scan shift: the same two repairs after
-  global routing;
-- trim: the stage-balance trim after routing;
-- ECO: the last repair on the routed database.
+    REPAIR BEGIN stage=S mode=M kind=K
+    REPAIR END stage=S mode=M kind=K hold_buffers=N functional=F scan_shift=X removed=R
+    REPAIR SKIPPED stage=S mode=M kind=hold worst_hold_slack=V
 
-A missing log, or a tree or route log without a count line, fails: no count
-is taken as zero unless the log says so.
+where N is the number of hold buffers (cells named holdN) that the step
+added, counted in the database, F and X split them by where each ends (on a
+scan input or scan enable: scan shift; elsewhere: functional). This count
+reads those lines alone, and fails:
+
+- on a missing log;
+- on a count line of the repair (RSZ-0032, RSZ-0033) outside a labelled
+  step, or a step that begins and does not end;
+- where a step's database count differs from the repair's own count lines
+  inside it (a repair that the tool takes back as a whole, RSZ-9930, voids
+  the count lines before it);
+- where the tree or route log has no labelled hold repair, or the trim or
+  ECO log has neither a labelled or skipped hold repair nor the note that
+  the stage kept the database as it was.
+
+With a layout (DEF), the hold buffers left in it are counted too.
 """
 import re
 import sys
 from pathlib import Path
 
+STAGES = (("tree", "4_cts.log"), ("route", "5_route.log"), ("trim", "5_trim.log"), ("ECO", "6_eco.log"))
+LABEL_STAGE = {"tree": "tree", "route": "route", "trim": "trim", "ECO": "eco"}
+BEGIN = re.compile(r"^REPAIR BEGIN stage=(\S+) mode=(\S+) kind=(\S+)$")
+END = re.compile(
+    r"^REPAIR END stage=(\S+) mode=(\S+) kind=(\S+) hold_buffers=(\d+) functional=(\d+) scan_shift=(\d+) removed=(\d+)$")
+SKIPPED = re.compile(r"^REPAIR SKIPPED stage=(\S+) mode=(\S+) kind=hold ")
 INSERTED = re.compile(r"RSZ-0032\] Inserted (\d+) hold buffers")
-NONE_NEEDED = re.compile(r"RSZ-0033\]|hold repair not needed")
-KEPT_AS_IS = re.compile(r"nothing to do, the database is kept as it is")
+# A repair that the layout tool takes back as a whole undoes the count lines before it
+TAKEN_BACK = re.compile(r"RSZ-9930\] The repair is taken back")
+NONE_NEEDED = re.compile(r"RSZ-0033\]")
+KEPT_AS_IS = "nothing to do, the database is kept as it is"
 
 
-def counts(path):
+def fail(message):
+    sys.exit(f"FAIL {message}")
+
+
+def read_steps(path, stage):
+    """The labelled steps of one stage log: (mode, kind, added, functional, shift)."""
     if not path.exists():
-        sys.exit(f"FAIL missing log {path}")
-    found = []
-    text = path.read_text()
-    for line in text.splitlines():
-        match = INSERTED.search(line)
-        if match:
-            found.append(int(match.group(1)))
-        elif NONE_NEEDED.search(line):
-            found.append(0)
-    return found, bool(KEPT_AS_IS.search(text))
+        fail(f"missing log {path}")
+    steps = []
+    skipped = False
+    kept = False
+    open_step = None
+    counted = 0
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.rstrip()
+        where = f"{path}:{number}"
+        begin = BEGIN.match(line)
+        end = END.match(line)
+        if begin:
+            if open_step:
+                fail(f"{where}: a repair step begins inside another")
+            if begin.group(1) != stage:
+                fail(f"{where}: step labelled stage={begin.group(1)} in the {stage} log")
+            open_step = begin.groups()
+            counted = 0
+        elif end:
+            if not open_step or end.groups()[:3] != open_step:
+                fail(f"{where}: a repair step ends that did not begin with the same label")
+            added, functional, shift = (int(end.group(i)) for i in (4, 5, 6))
+            if functional + shift != added:
+                fail(f"{where}: functional and scan shift do not add up to the step's hold buffers")
+            if counted != added:
+                fail(f"{where}: the repair's count lines give {counted} hold buffers, the database {added}")
+            steps.append((end.group(2), end.group(3), added, functional, shift))
+            open_step = None
+        elif TAKEN_BACK.search(line):
+            if not open_step:
+                fail(f"{where}: unlabelled repair taken back: {line.strip()}")
+            counted = 0
+        elif SKIPPED.match(line):
+            skipped = True
+        elif INSERTED.search(line) or NONE_NEEDED.search(line):
+            if not open_step:
+                fail(f"{where}: unlabelled repair count line: {line.strip()}")
+            match = INSERTED.search(line)
+            counted += int(match.group(1)) if match else 0
+        elif KEPT_AS_IS in line:
+            kept = True
+    if open_step:
+        fail(f"{path}: the repair step {' '.join(open_step)} does not end")
+    return steps, skipped, kept
 
 
 def main():
@@ -47,33 +99,34 @@ def main():
         sys.exit("usage: hold_buffers.py LOG_DIR [LAYOUT.def]")
     log_dir = Path(sys.argv[1])
     rows = []
-    for stage, log in (("tree", "4_cts.log"), ("route", "5_route.log")):
-        found, _ = counts(log_dir / log)
-        if not found:
-            sys.exit(f"FAIL {log_dir / log}: no hold repair count line")
-        rows.append((f"{stage}, functional", sum(found[:-1]), log))
-        rows.append((f"{stage}, scan shift", found[-1], log))
-    for stage, log in (("trim", "5_trim.log"), ("ECO", "6_eco.log")):
-        found, kept = counts(log_dir / log)
-        if not found and not kept:
-            sys.exit(f"FAIL {log_dir / log}: no hold repair count line and no note that the stage kept the database")
-        rows.append((stage, sum(found), log))
-    total = 0
-    for name, value, log in rows:
-        total += value
-        print(f"{name:18} {value:6d}  ({log})")
-    print(f"{'all':18} {total:6d}")
+    for stage, log in STAGES:
+        steps, skipped, kept = read_steps(log_dir / log, LABEL_STAGE[stage])
+        has_hold = any(kind == "hold" for _, kind, *_ in steps)
+        if stage in ("tree", "route") and not has_hold:
+            fail(f"{log_dir / log}: no labelled hold repair")
+        if stage in ("trim", "ECO") and not (has_hold or skipped or kept):
+            fail(f"{log_dir / log}: no labelled or skipped hold repair and no note that the stage kept the database")
+        functional = sum(step[3] for step in steps)
+        shift = sum(step[4] for step in steps)
+        rows.append((stage, functional, shift, log))
+    print(f"{'stage':8} {'functional':>10} {'scan shift':>10} {'all':>6}")
+    totals = [0, 0]
+    for stage, functional, shift, log in rows:
+        totals[0] += functional
+        totals[1] += shift
+        print(f"{stage:8} {functional:10d} {shift:10d} {functional + shift:6d}  ({log})")
+    print(f"{'all':8} {totals[0]:10d} {totals[1]:10d} {sum(totals):6d}")
     # The repairs name their buffers holdN; later repairs may remove some
     if len(sys.argv) == 3:
         layout = Path(sys.argv[2])
         if not layout.exists():
-            sys.exit(f"FAIL missing layout {layout}")
+            fail(f"missing layout {layout}")
         placed = 0
         with layout.open() as handle:
             for line in handle:
                 if re.match(r"\s*- hold\d+ ", line):
                     placed += 1
-        print(f"{'in the layout':18} {placed:6d}  ({layout.name})")
+        print(f"{'in the layout':19} {placed:6d}  ({layout.name})")
 
 
 if __name__ == "__main__":

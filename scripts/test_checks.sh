@@ -47,6 +47,43 @@ mkdir -p "$bad_logs"
 printf '[INFO RSZ-0032] Inserted 5 hold buffers.\n' > "$bad_logs/4_cts.log"
 expect_failure hold_buffers "missing log" \
   python3 scripts/hold_buffers.py "$bad_logs"
+# A chain record that names a flop the layout does not hold
+bad_hops="$build/reports/check_cases/scan_hops"
+mkdir -p "$bad_hops"
+printf 'chain\tposition\tclock\tinstance\n0\t0\tclk\tno_such_flop\n0\t1\tclk\ta0_flop\n' > "$bad_hops/chains.tsv"
+echo "create_clock -name clk -period 1000 [get_ports clk]" > "$bad_hops/clock.sdc"
+expect_failure scan_hops "no instance no_such_flop in the layout" \
+  env LAYOUT=tests/cases/bad_placement.def CHAINS="$bad_hops/chains.tsv" SDC="$bad_hops/clock.sdc" OUT="$bad_hops/hops" $openroad scripts/scan_hops.tcl
+# A stage log whose repair count line stands outside a labelled repair step
+printf 'REPAIR BEGIN stage=tree mode=scan-free kind=hold\n[INFO RSZ-0032] Inserted 5 hold buffers.\nREPAIR END stage=tree mode=scan-free kind=hold hold_buffers=5 functional=5 scan_shift=0 removed=0\n[INFO RSZ-0032] Inserted 7 hold buffers.\n' > "$bad_logs/4_cts.log"
+for log in 5_route.log 5_trim.log 6_eco.log; do cp "$bad_logs/4_cts.log" "$bad_logs/$log"; done
+expect_failure hold_buffers_label "unlabelled repair count line" \
+  python3 scripts/hold_buffers.py "$bad_logs"
+# One flop straight into four input pins of an SRAM clocked 40 ps late, without wires: hold at FF
+# under the SRAM margin
+bad_sram="$build/reports/check_cases/sram_hold"
+mkdir -p "$bad_sram"
+{
+  echo "module saluzzo_icp (clk, d, dft_scan_en);"
+  echo "  input clk, d, dft_scan_en;"
+  echo "  wire q, zero;"
+  echo "  SDFHx1_ASAP7_75t_R flop (.CLK(clk), .D(d), .SI(d), .SE(dft_scan_en), .QN(q));"
+  echo "  TIELOx1_ASAP7_75t_R tie (.L(zero));"
+  printf "  fakeram7_2048x39 ram (.clk(clk), .we_in(q), .ce_in(q), .addr_in({"
+  printf "zero%.0s," $(seq 1 10); printf "q}), .wd_in({"
+  printf "zero%.0s," $(seq 1 38); echo "q}));"
+  echo "endmodule"
+} > "$bad_sram/one_flop.v"
+{
+  echo "create_clock -name clk -period 1000 [get_ports clk]"
+  echo "set_clock_uncertainty -hold 8 [all_clocks]"
+  echo "set_timing_derate -early 0.95"
+  echo "set_timing_derate -late 1.05"
+  echo "set_input_delay -min 0 -clock clk [get_ports {d dft_scan_en}]"
+  echo "set_clock_latency 40 [get_pins ram/clk]"
+} > "$bad_sram/one_flop.sdc"
+expect_failure sram_hold "hold into an SRAM pin under" \
+  env NETLIST="$bad_sram/one_flop.v" SPEF=none SDC="$bad_sram/one_flop.sdc" TABLE="$bad_sram/table.txt" $openroad scripts/sram_hold.tcl
 expect_failure stage_slack "stage slack spread" \
   env NETLIST=tests/cases/bad_stage_slack.v SPEF=tests/cases/bad_stage_slack.spef SDC=tests/cases/bad_stage_slack.sdc \
   TABLE="$build/reports/check_cases/stage_slack.txt" $openroad scripts/stage_slack.tcl
