@@ -24,7 +24,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export SYNTH_DIR RTL_FILES
 
-.PHONY: all synth floorplan place place-check cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers check-views check-cases reset-sim scan-sim sim-cases own-checks ci signoff clean FORCE
+.PHONY: all synth floorplan place place-check cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold check-views check-cases reset-sim scan-sim sim-cases own-checks ci signoff clean FORCE
 all: final
 
 # STAMPS
@@ -36,10 +36,10 @@ export STAMP_EXTRA
 INPUTS_synth = $(RTL_FILES) tools/synth.tcl $(SETTINGS)
 INPUTS_floorplan = $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/pin_constraints.tcl flow/scan_insert.tcl $(SETTINGS) $(wildcard $(FLOW_HOOKS)/*.tcl)
 INPUTS_place = $(PNR_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/pin_constraints.tcl $(SETTINGS) $(wildcard $(FLOW_HOOKS)/*.tcl)
-INPUTS_cts = $(PNR_DIR)/3_place.odb flow/cts.tcl flow/stage_skew.tcl flow/stage_procs.tcl $(SETTINGS)
-INPUTS_route = $(PNR_DIR)/4_cts.odb flow/route.tcl $(SETTINGS)
-INPUTS_trim = $(PNR_DIR)/5_route.odb flow/trim.tcl flow/incremental.tcl flow/stage_trim.tcl flow/stage_procs.tcl $(SETTINGS)
-INPUTS_eco = $(PNR_DIR)/5_trim.odb flow/eco.tcl flow/incremental.tcl flow/stage_procs.tcl $(SETTINGS)
+INPUTS_cts = $(PNR_DIR)/3_place.odb flow/cts.tcl flow/repair.tcl flow/stage_skew.tcl flow/stage_procs.tcl $(SETTINGS)
+INPUTS_route = $(PNR_DIR)/4_cts.odb flow/route.tcl flow/repair.tcl $(SETTINGS)
+INPUTS_trim = $(PNR_DIR)/5_route.odb flow/trim.tcl flow/incremental.tcl flow/repair.tcl flow/stage_trim.tcl flow/stage_procs.tcl $(SETTINGS)
+INPUTS_eco = $(PNR_DIR)/5_trim.odb flow/eco.tcl flow/incremental.tcl flow/repair.tcl flow/stage_procs.tcl $(SETTINGS)
 INPUTS_final = $(PNR_DIR)/6_eco.odb flow/final.tcl $(wildcard flow/stream_gds.*) $(SETTINGS)
 
 $(STAMP_DIR)/%.stamp: FORCE
@@ -181,6 +181,16 @@ hold-buffers: $(PNR_DIR)/7_final.odb
 	@mkdir -p $(BUILD)/reports
 	python3 scripts/hold_buffers.py $(LOG_DIR) $(PNR_DIR)/7_final.def | tee $(BUILD)/reports/hold_buffers.txt
 
+# Chain hops by clock tree class with their hold buffers, and the clk insertion by clock gate group,
+# on the final layout at FF and SS (one corner a session)
+scan-hops: $(PNR_DIR)/7_final.odb
+	for corner in ff ss; do CORNER=$$corner LAYOUT=$(PNR_DIR)/7_final.def SPEF=$(PNR_DIR)/7_final.spef $(OPENROAD) scripts/scan_hops.tcl > /dev/null || exit 1; done
+	cat $(BUILD)/reports/scan_hops_ff.txt $(BUILD)/reports/scan_hops_ss.txt
+
+# Hold into the SRAM pins at FF by the final timing, at least 10 ps
+sram-hold: $(PNR_DIR)/7_final.odb
+	$(OPENROAD) scripts/sram_hold.tcl
+
 reset-sim: $(NETLIST)
 	$(RESET_SIM) $(SIM_DIR)/reset_rtl 1 rtl
 	$(RESET_SIM) $(SIM_DIR)/reset_synth 1 $(NETLIST)
@@ -195,7 +205,7 @@ sim-cases:
 	! $(SCAN_SIM) $(SIM_DIR)/case_scan tests/cases/scan_tiny.v tests/cases/scan_tiny_chains.tsv
 	! $(SCAN_SIM) $(SIM_DIR)/case_short tests/cases/scan_tiny.v tests/cases/scan_tiny_short.tsv
 
-own-checks: check-floorplan check-outline check-fanout check-vt stage-slack check-views reset-sim scan-sim check-cases sim-cases hold-buffers
+own-checks: check-floorplan check-outline check-fanout check-vt stage-slack check-views reset-sim scan-sim check-cases sim-cases hold-buffers scan-hops sram-hold
 
 # The whole sign-off: every stage to the final views, the sign-off command, then the own checks.
 # Each step runs even when one before it failed, and the target fails if any did.

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/repair.tcl
 
 # LOAD
 load_views $corners
@@ -14,6 +15,56 @@ run_hook cts_start
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
+
+# CLOCK GATES WITH THEIR SINKS
+# Placement leaves many clock gates far from the registers that they clock
+# (release 1.1: 24 gates over 80 um from the middle of their registers, the
+# farthest 244 um), so the tree runs a long branch of its own from each of
+# them. Each gate moves to the middle of its registers before the tree is
+# built, and only the gates are legalized. The tree then reaches every gate
+# near its registers, and registers of neighbouring gates share more of the
+# tree above them.
+set gates_moved 0
+set gate_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    continue
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+  dict set gate_cells [$inst getName] 1
+  incr gates_moved
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $gate_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "clock gates moved to the middle of their registers: $gates_moved"
 
 # SCAN ENABLE TREE
 # The tree that placement repair leaves on dft_scan_en still has nets of
@@ -132,14 +183,30 @@ clock_tree_synthesis \
   -sink_clustering_size 24 \
   -max_skew 30
 
-# SRAM CLOCK PINS BACK ON THE LEAVES
-proc clock_leaf_nets {root} {
-  set leaves {}
+# SRAM CLOCK PINS ON BUFFERS OF THEIR OWN
+# Release 1.1 hung each SRAM clock pin on its nearest leaf. Where that leaf
+# lies far along the tree, or also drives a further branch, the SRAM is
+# clocked late: in trials of this release's chain order, surfel banks on
+# their nearest leaves were clocked 110 to 170 ps after the registers'
+# median at SS, and the write data into them took 500 to 1,000 hold
+# buffers, since the SRAM views ask 50 ps of hold. Each SRAM clock pin now
+# gets a buffer of its own beside it, which drives that pin alone. Its input
+# joins the branch of the tree, within sram_clock_reach of the pin, whose
+# clock arrival plus the buffer's lies nearest the registers' median less
+# sram_clock_lead; each um of new wire counts sram_clock_wire ps.
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_buffer_delay 50.0 ;# ps at SS from the branch to the SRAM clock pin (43 to 58 in a trial)
+set sram_clock_lead 30.0
+set sram_clock_reach 60.0
+set sram_clock_wire 1.0
+
+proc clock_branch_nets {root} {
+  set nets {}
   set queue [list $root]
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    set is_leaf 0
+    lappend nets $net
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -151,56 +218,86 @@ proc clock_leaf_nets {root} {
             lappend queue [$output getNet]
           }
         }
-      } else {
-        set is_leaf 1
       }
     }
-    if {$is_leaf} {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  return $nets
 }
 
-# Each leaf takes one SRAM clock pin at most: four surfel banks on one leaf gave its registers 95 ps
-# of clock slew at TT, against the 60 ps limit.
-set sram_leaves {}
+proc net_driver_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+    }
+  }
+  return ""
+}
+
+estimate_parasitics -placement
+set register_arrivals {}
+foreach pin [all_registers -clock_pins -rise_clock clk] {
+  lappend register_arrivals [get_property $pin arrival_max_rise]
+}
+set register_arrivals [lsort -real $register_arrivals]
+set register_median [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+set sram_target [expr {$register_median - $sram_clock_lead}]
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_index 0
 foreach entry $macro_clock_pins {
   lassign $entry iterm root_name
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
-  set best_distance -1
-  foreach leaf [clock_leaf_nets [$block findNet $root_name]] {
-    if {$leaf in $sram_leaves} {
+  set best_score -1
+  foreach net [clock_branch_nets [$block findNet $root_name]] {
+    if {[llength [$net getBTerms]] > 0} {
       continue
     }
-    foreach leaf_pin [$leaf getITerms] {
-      lassign [$leaf_pin getAvgXY] found x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
+    set arrival [net_driver_arrival $net]
+    if {$arrival eq ""} {
+      continue
+    }
+    set distance -1
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found x y
+      set way [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < 0 || $way < $distance} {
+        set distance $way
       }
+    }
+    set microns [ord::dbu_to_microns $distance]
+    if {$microns > $sram_clock_reach} {
+      continue
+    }
+    set score [expr {abs($arrival + $sram_clock_buffer_delay - $sram_target) + $sram_clock_wire * $microns}]
+    if {$best_score < 0 || $score < $best_score} {
+      set best $net
+      set best_score $score
+      set best_microns $microns
+      set best_arrival $arrival
     }
   }
   if {$best eq ""} {
-    error "no leaf of $root_name for [[$iterm getInst] getName]"
+    error "no branch of $root_name within $sram_clock_reach um of [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  lappend sram_leaves $best
-  puts [format "SRAM clock %s on %s, %.1f um from its nearest pin" \
-    [[$iterm getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$sram_index]
+  $buffer setLocation [expr {$pin_x - [$buffer_master getWidth]}] [expr {$pin_y - [$buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_net_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr sram_index
+  puts [format "SRAM clock %s on its own buffer from %s, %.1f um away, branch arrival %.1f ps, aim %.1f ps" \
+    [[$iterm getInst] getName] [$best getName] $best_microns $best_arrival $sram_target]
 }
-
-# A leaf that takes an SRAM clock pin also drives that large pin, which left the registers on it at
-# 66 ps of clock slew at TT against the 60 ps limit. Its buffer is made the strongest of the tree's.
-set sram_leaf_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-foreach leaf [lsort -unique $sram_leaves] {
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] swapMaster $sram_leaf_buffer
-    }
-  }
+connect_supplies
+detailed_placement
+estimate_parasitics -placement
+foreach entry $macro_clock_pins {
+  set iterm [lindex $entry 0]
+  puts [format "SRAM clock %s arrives at %.1f ps, the registers' median %.1f ps" [[$iterm getInst] getName] \
+    [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise] $register_median]
 }
 
 # PORT BUDGETS FROM THE BUILT TREE
@@ -214,6 +311,103 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# GATED SUBTREES TO A COMMON INSERTION
+# The tree builder balances the branches behind clock gates coarsely: on
+# release 1.1's layout after the tree, the registers of the largest gates
+# (the A5 to A7 data gates, about 1,800 registers) were clocked 50 to 60 ps
+# before most others at placement estimates, and every functional hop from
+# them into a later gate took hold buffers. Each gate whose registers'
+# mean late arrival lies more than gate_balance_tolerance before the
+# median of all clk registers gets buffers at its clock input, up to two a
+# round and gate_balance_max in all, and the tree is timed again after each
+# round. Gates later than the median, and the registers under no gate,
+# stay as built.
+set gate_balance_buffer BUFx4_ASAP7_75t_L
+set gate_balance_delay 30.0      ;# ps at SS of one such buffer into a clock gate
+set gate_balance_tolerance 15.0
+set gate_balance_max 4
+set gate_balance_rounds 3
+
+proc clock_gate_above {net} {
+  global gate_above
+  set name [$net getName]
+  if {[info exists gate_above($name)]} {
+    return $gate_above($name)
+  }
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set gate [$driver getName]
+    } elseif {[$driver findITerm A] ne "NULL" && [[$driver findITerm A] getNet] ne "NULL"} {
+      set gate [clock_gate_above [[$driver findITerm A] getNet]]
+    }
+  }
+  set gate_above($name) $gate
+  return $gate
+}
+
+proc gate_arrivals {} {
+  set arrivals [dict create]
+  set all {}
+  foreach pin [all_registers -clock_pins -rise_clock clk] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    lappend all $arrival
+    set gate [clock_gate_above [[sta::sta_to_db_pin $pin] getNet]]
+    if {$gate ne ""} {
+      dict lappend arrivals $gate $arrival
+    }
+  }
+  set all [lsort -real $all]
+  return [list [lindex $all [expr {[llength $all] / 2}]] $arrivals]
+}
+
+set gate_buffers [dict create]
+for {set round 1} {$round <= $gate_balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  array unset gate_above
+  lassign [gate_arrivals] median arrivals
+  set added 0
+  set early 0
+  dict for {gate values} $arrivals {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set deficit [expr {$median - $mean}]
+    if {$deficit <= $gate_balance_tolerance} {
+      continue
+    }
+    incr early
+    set have [expr {[dict exists $gate_buffers $gate] ? [dict get $gate_buffers $gate] : 0}]
+    set count [expr {min(2, $gate_balance_max - $have, int(floor($deficit / $gate_balance_delay + 0.5)))}]
+    if {$count <= 0} {
+      continue
+    }
+    set clock_pin [sta::db_to_sta_pin [[$block findInst $gate] findITerm CLK]]
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell $gate_balance_buffer -load_pins [list $clock_pin] \
+        -buffer_name gate_balance -net_name gate_balance_net
+    }
+    dict incr gate_buffers $gate $count
+    incr added $count
+  }
+  puts [format "gate balance round %d: median %.1f ps, %d gates over %.0f ps early, %d buffers added" \
+    $round $median $early $gate_balance_tolerance $added]
+  if {$added == 0} {
+    break
+  }
+}
+puts "gate balance: [dict size $gate_buffers] gates delayed with [tcl::mathop::+ 0 {*}[dict values $gate_buffers]] buffers"
+estimate_parasitics -placement
+puts "AFTER GATE BALANCE"
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
 # STAGE SKEW
 if {$stage_clock_delays} {
   source flow/stage_skew.tcl
@@ -221,19 +415,29 @@ if {$stage_clock_delays} {
 
 # REPAIR
 # Both corners are loaded, so setup is repaired at SS and hold at SS and FF.
-# Setup is repaired in the functional mode, with scan shift off as the
-# constraints hold it. Hold is repaired with the scan enable free, so that
-# the shift paths get their hold buffers too. The hold margin covers the
-# gap between placement estimates and extraction.
+# Slew and capacitance are repaired with the scan enable free, so that its
+# own nets are counted. Setup is repaired in the functional mode, with scan
+# shift off as the constraints hold it. Hold is repaired with the scan
+# enable free, so that the shift paths get their hold buffers too. The hold
+# margin covers the gap between placement estimates and extraction. The
+# SRAM pins' own margin waits for the routed and extracted layout (trim
+# and ECO stages), where release 1.1 had 7 of its SRAM pins under it.
 set setup_margin 10
 set hold_margin 10
 # The electrical repair keeps 10% of each slew and capacitance limit in
 # hand: the sign-off extraction read a scan enable pin 1.4 ps over its
 # 320 ps limit at SS in run 09, where the flow's own read it under.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports dft_scan_en]
-repair_timing -hold -hold_margin $hold_margin
+labelled_repair tree scan-free electrical {
+  with_scan_enable_free { repair_design -slew_margin 10 -cap_margin 10 }
+}
+labelled_repair tree functional setup {
+  repair_timing -setup -setup_margin $setup_margin
+}
+labelled_repair tree scan-free hold {
+  with_scan_enable_free {
+    with_hold_delay_cells { repair_timing -hold -hold_margin $hold_margin }
+  }
+}
 detailed_placement
 check_placement -verbose
 connect_supplies
@@ -241,9 +445,10 @@ run_hook cts_end
 estimate_parasitics -placement
 
 puts "AFTER REPAIR, HOLD WITH SCAN SHIFT FREE"
-report_worst_slack -min
-report_tns -min
-set_case_analysis 0 [get_ports dft_scan_en]
+with_scan_enable_free {
+  report_worst_slack -min
+  report_tns -min
+}
 puts "AFTER REPAIR, FUNCTIONAL MODE"
 report_clock_skew
 report_clock_latency

@@ -1,3 +1,5 @@
+source flow/repair.tcl
+
 
 # LOAD
 load_views $corners
@@ -22,17 +24,20 @@ set block [ord::get_db_block]
 # enable's own nets, which the functional mode holds constant, are left out
 # of the slew and capacitance counts under it, where the sign-off checks
 # them in both modes (run 14 left one such pin at 351 ps against 320 ps).
+# Hold counts with the SRAM pins' own margin, which the ECO keeps.
 proc violation_counts {} {
   set counts [dict create]
   dict set counts setup_wns [worst_slack -max]
   dict set counts setup_tns [total_negative_slack -max]
-  unset_case_analysis [get_ports dft_scan_en]
-  dict set counts slew [sta::max_slew_violation_count]
-  dict set counts capacitance [sta::max_capacitance_violation_count]
-  dict set counts fanout [sta::max_fanout_violation_count]
-  dict set counts hold_wns [worst_slack -min]
-  dict set counts hold_tns [total_negative_slack -min]
-  set_case_analysis 0 [get_ports dft_scan_en]
+  with_scan_enable_free {
+    dict set counts slew [sta::max_slew_violation_count]
+    dict set counts capacitance [sta::max_capacitance_violation_count]
+    dict set counts fanout [sta::max_fanout_violation_count]
+    with_sram_hold_margin {
+      dict set counts hold_wns [worst_slack -min]
+      dict set counts hold_tns [total_negative_slack -min]
+    }
+  }
   return $counts
 }
 
@@ -45,9 +50,9 @@ proc print_counts {title counts} {
 
 set before [violation_counts]
 print_counts "BEFORE [string toupper $stage_name]" $before
-unset_case_analysis [get_ports dft_scan_en]
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set_case_analysis 0 [get_ports dft_scan_en]
+with_scan_enable_free {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 report_checks -path_delay min_max -group_path_count 5 -format end
 
 # STAGE BALANCE
@@ -108,22 +113,28 @@ if {$stage_trim} {
 
 # Each repair runs only where its own check fails, because hold repair
 # also pads ends that already meet hold. Hold is judged again after the
-# stage trim, whose clock delays can take hold slack.
-unset_case_analysis [get_ports dft_scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports dft_scan_en]
-if {[dict get $before setup_wns] < 0} {
-  repair_timing -setup -setup_margin 0
+# stage trim, whose clock delays can take hold slack. It is judged and
+# repaired with no margin but the SRAM pins' own, which first counts here,
+# on the extracted wires.
+labelled_repair $stage_name scan-free electrical {
+  with_scan_enable_free { repair_design -slew_margin 10 -cap_margin 10 }
 }
-unset_case_analysis [get_ports dft_scan_en]
-set hold_after_trim [worst_slack -min]
-set_case_analysis 0 [get_ports dft_scan_en]
+if {[dict get $before setup_wns] < 0} {
+  labelled_repair $stage_name functional setup {
+    repair_timing -setup -setup_margin 0
+  }
+}
+set hold_after_trim [with_scan_enable_free { with_sram_hold_margin { worst_slack -min } }]
 if {$hold_after_trim < 0} {
-  unset_case_analysis [get_ports dft_scan_en]
-  repair_timing -hold -hold_margin 10
-  set_case_analysis 0 [get_ports dft_scan_en]
+  labelled_repair $stage_name scan-free hold {
+    with_scan_enable_free {
+      with_sram_hold_margin {
+        with_hold_delay_cells { repair_timing -hold -hold_margin 0 }
+      }
+    }
+  }
 } else {
-  puts [format "%s: hold repair not needed, worst hold slack %.1f ps" $stage_name $hold_after_trim]
+  puts [format "REPAIR SKIPPED stage=%s mode=scan-free kind=hold worst_hold_slack=%.1f" $stage_name $hold_after_trim]
 }
 
 # Only new and resized cells move: the cells that stood before are locked
@@ -234,9 +245,7 @@ if {$stage_trim} {
   source flow/stage_trim.tcl
 }
 if {$trim_edits > 0} {
-  unset_case_analysis [get_ports dft_scan_en]
-  set hold_after_twins [worst_slack -min]
-  set_case_analysis 0 [get_ports dft_scan_en]
+  set hold_after_twins [with_scan_enable_free { with_sram_hold_margin { worst_slack -min } }]
   if {$hold_after_twins < 0} {
     puts [format "stage trim: hold %.1f ps after the twins, all %d taken back" $hold_after_twins [llength $::trim_swapped]]
     foreach entry [lreverse $::trim_swapped] {
@@ -249,7 +258,7 @@ if {$trim_edits > 0} {
     print_counts "AFTER THRESHOLD TWINS" [violation_counts]
   }
 }
-unset_case_analysis [get_ports dft_scan_en]
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set_case_analysis 0 [get_ports dft_scan_en]
+with_scan_enable_free {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 report_checks -path_delay min_max -group_path_count 5 -format end

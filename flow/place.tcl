@@ -14,6 +14,9 @@ run_hook place_start
 global_placement -skip_io -density $place_density
 
 # SCAN CHAINS
+# By location while the placer runs, so that no scan net pulls registers together
+set scan_order location
+set scan_restitch 0
 source flow/scan_stitch.tcl
 
 # PINS
@@ -31,6 +34,13 @@ unset_case_analysis [get_ports dft_test_mode]
 buffer_ports
 set_case_analysis 0 [get_ports dft_test_mode]
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS BY CLOCK GATE
+# The same strips again, with each clock gate's flops together, on the placed cells; the scan
+# pins and their port buffers stay. Repair then buffers the longer scan nets.
+set scan_order gate
+set scan_restitch 1
+source flow/scan_stitch.tcl
 
 # REPAIR
 estimate_parasitics -placement

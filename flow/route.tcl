@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/repair.tcl
 
 # LOAD
 load_views $corners
@@ -48,15 +49,23 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-# Setup in the functional mode, hold with the scan enable free as well
+# Slew and capacitance with the scan enable free, so that its own nets are
+# counted; setup in the functional mode; hold with the scan enable free as
+# well
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports dft_scan_en]
-repair_timing -hold -hold_margin $hold_margin
+labelled_repair route scan-free electrical {
+  with_scan_enable_free { repair_design }
+}
+labelled_repair route functional setup {
+  repair_timing -setup -setup_margin $setup_margin
+}
+labelled_repair route scan-free hold {
+  with_scan_enable_free {
+    with_hold_delay_cells { repair_timing -hold -hold_margin $hold_margin }
+  }
+}
 puts "HOLD WITH SCAN SHIFT FREE"
-report_worst_slack -min
-set_case_analysis 0 [get_ports dft_scan_en]
+with_scan_enable_free { report_worst_slack -min }
 detailed_placement
 global_route -end_incremental -congestion_report_file $pnr_dir/5_route_congestion_repair.rpt
 
@@ -129,8 +138,9 @@ report_worst_slack -min
 foreach corner $corners {
   report_checks -corner $corner -path_delay min_max -group_path_count 1 -format end
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-unset_case_analysis [get_ports dft_scan_en]
 puts "EXTRACTED, HOLD WITH SCAN SHIFT FREE"
-report_worst_slack -min
-report_tns -min
+with_scan_enable_free {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_worst_slack -min
+  report_tns -min
+}

@@ -1,4 +1,11 @@
-# Sourced by the placement stage once the cells have a first location.
+# Sourced by the placement stage twice. With scan_order "location", once the cells have a first
+# location: the chains are stitched by location alone, which keeps every scan net short while the
+# placer runs. With scan_order "gate" (and scan_restitch 1), after the last global placement: the
+# same strips are stitched again with the flops of each clock gate together, and the scan pins and
+# their port buffers stay where they are. Release 1.2's first trial stitched by gate before the
+# timing-driven placement, and the placer pulled each gate's registers together along the chains:
+# the two largest stages (A5, 816 registers behind one gate; A12, 615) lost 75 and 30 ps of placed
+# setup slack.
 
 set block [ord::get_db_block]
 file mkdir $report_dir
@@ -27,6 +34,30 @@ proc clock_port_of {net} {
   }
   set clock_of_net($net) $port
   return $port
+}
+
+# CLOCK GATE OF EACH FLOP
+# The nearest clock gate above a clock pin, through buffers, or the root.
+# A hop between flops under one gate shares that gate's whole branch of the
+# clock tree, so its launch and capture clocks differ only below the gate.
+proc clock_gate_of {net} {
+  global gate_of_net
+  if {[info exists gate_of_net($net)]} { return $gate_of_net($net) }
+  set gate root
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set gate [$driver getName]
+    } else {
+      set input [$driver findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set gate [clock_gate_of [$input getNet]]
+      }
+    }
+  }
+  set gate_of_net($net) $gate
+  return $gate
 }
 
 # UNITS
@@ -59,18 +90,91 @@ dict for {base inst} $flops {
     if {[clock_port_of [[$member findITerm CLK] getNet]] ne $clock} { error "synchronizer [$member getName] mixes clocks" }
   }
   lassign [$inst getLocation] x y
-  lappend units($clock) [list $x $y $members]
+  lappend units($clock) [list $x $y $members [clock_gate_of [[$inst findITerm CLK] getNet]]]
 }
 
-# ORDER BY LOCATION
-# The clk flops are cut into vertical strips of equal count, one per chain. Each chain runs down the
-# west half of its strip and back up the east half, so it starts and ends near the north scan pins.
-proc order_strip {strip} {
+# ORDER BY LOCATION, THEN BY CLOCK GATE
+# First stitch: each chain runs down the west half of its strip and back up the east half.
+# Second stitch: the clk flops are cut into vertical strips of equal count, one per chain, so that the chains are of
+# equal length. Within a strip the flops under one clock gate follow each other: a hop between two
+# gates' branches is timed with the clock derates on both whole branches, which the hold repair pads
+# (release 1.1: 4,198 of the 4,235 hold buffers on chain hops sat on hops across gates, 8 on hops
+# under one gate). The gate groups on the west of the strip's middle are taken north to south and
+# those on the east south to north, so each chain starts and ends near the north scan pins; inside a
+# group the flops run in bands of band_height, alternating east and west.
+set band_height 8000   ;# database units, 8 um
+proc order_group {units downward} {
+  global band_height
+  set keyed {}
+  foreach unit $units {
+    lassign $unit x y
+    set band [expr {$y / $band_height}]
+    lappend keyed [list [expr {$downward ? -$band : $band}] $x $unit]
+  }
+  set ordered {}
+  set direction 1
+  set band_units {}
+  set current ""
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lassign $entry band x unit
+    if {$band ne $current && $current ne ""} {
+      lappend ordered {*}[expr {$direction > 0 ? $band_units : [lreverse $band_units]}]
+      set direction [expr {-$direction}]
+      set band_units {}
+    }
+    set current $band
+    lappend band_units $unit
+  }
+  lappend ordered {*}[expr {$direction > 0 ? $band_units : [lreverse $band_units]}]
+  return $ordered
+}
+
+proc order_strip_location {strip} {
   set strip [lsort -integer -index 0 $strip]
   set half [expr {[llength $strip] / 2}]
   set down [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
   set up [lsort -integer -index 1 [lrange $strip $half end]]
   set units [chain_ends_off_stages [concat $down $up]]
+  set order {}
+  foreach unit $units { lappend order {*}[lindex $unit 2] }
+  return $order
+}
+
+proc order_strip {strip} {
+  global scan_order
+  if {$scan_order eq "location"} {
+    return [order_strip_location $strip]
+  }
+  if {$scan_order ne "gate"} {
+    error "scan_order '$scan_order' is neither location nor gate"
+  }
+  set xs [lsort -integer [lmap unit $strip { lindex $unit 0 }]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set groups [dict create]
+  foreach unit $strip {
+    dict lappend groups [lindex $unit 3] $unit
+  }
+  set west {}
+  set east {}
+  dict for {gate members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach unit $members {
+      incr sum_x [lindex $unit 0]
+      incr sum_y [lindex $unit 1]
+    }
+    set count [llength $members]
+    set entry [list [expr {$sum_y / $count}] $gate $members]
+    if {$sum_x / $count < $middle} { lappend west $entry } else { lappend east $entry }
+  }
+  set units {}
+  foreach entry [lsort -integer -decreasing -index 0 $west] {
+    lappend units {*}[order_group [lindex $entry 2] 1]
+  }
+  foreach entry [lsort -integer -index 0 $east] {
+    lappend units {*}[order_group [lindex $entry 2] 0]
+  }
+  set units [chain_ends_off_stages $units]
   set order {}
   foreach unit $units { lappend order {*}[lindex $unit 2] }
   return $order
@@ -150,6 +254,76 @@ proc output_net {flop} {
   return $net
 }
 
+# RESTITCH
+# The chains of the first stitch are taken apart: every scan input is freed, the nets that only
+# carried the chains are removed, and each chain's head (the net from its scan-in pin and port
+# buffer) and tail (the pin that leads to its scan-out port) are kept for the new chain.
+set heads [dict create]
+set tails [dict create]
+if {$scan_restitch} {
+  set old_chains [dict create]
+  set handle [open $report_dir/scan_chains.tsv]
+  gets $handle header
+  while {[gets $handle line] >= 0} {
+    lassign [split $line \t] chain position clock instance
+    dict lappend old_chains $chain $instance
+  }
+  close $handle
+  dict for {chain names} $old_chains {
+    set first [$block findInst [lindex $names 0]]
+    set last [$block findInst [lindex $names end]]
+    dict set heads $chain [[$first findITerm SI] getNet]
+    # From the scan-out port back through the buffers and inverters that serve it alone (port
+    # buffer, placement's rebuffering) to the net that also serves the last flop's other loads
+    set scan_out [$block findBTerm "dft_scan_out\[$chain\]"]
+    set load $scan_out
+    set net [$scan_out getNet]
+    while {1} {
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+      }
+      incr loads [llength [$net getBTerms]]
+      if {$driver eq ""} { error "scan-out port of chain $chain has no driver" }
+      if {$driver eq $last || $loads > 1} { break }
+      if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        error "scan-out port of chain $chain reaches [$driver getName], not its last flop"
+      }
+      set load [$driver findITerm A]
+      set net [$load getNet]
+    }
+    if {$driver ne $last} {
+      # The path must still lead back to the last flop
+      set walk $driver
+      while {$walk ne $last} {
+        if {![regexp {^(BUF|INV)} [[$walk getMaster] getName]]} {
+          error "scan-out port of chain $chain reaches [$walk getName], not its last flop"
+        }
+        set walk_net [[$walk findITerm A] getNet]
+        set walk ""
+        foreach iterm [$walk_net getITerms] {
+          if {[$iterm isOutputSignal]} { set walk [$iterm getInst] }
+        }
+        if {$walk eq ""} { error "scan-out port of chain $chain has an undriven net" }
+      }
+    }
+    dict set tails $chain $load
+    foreach name $names {
+      [[$block findInst $name] findITerm SI] disconnect
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match scan_* [$net getName]] && [llength [$net getBTerms]] == 0} {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$loads == 0} { odb::dbNet_destroy $net }
+    }
+  }
+}
+
 set table [open $report_dir/scan_chains.tsv w]
 puts $table "chain\tposition\tclock\tinstance"
 dict for {chain order} $chains {
@@ -157,10 +331,14 @@ dict for {chain order} $chains {
   set scan_in [$block findBTerm "dft_scan_in\[$chain\]"]
   set scan_out [$block findBTerm "dft_scan_out\[$chain\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "scan ports of chain $chain are missing" }
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "dft_scan_in\[$chain\]"]
-    $scan_in connect $net
+  if {$scan_restitch} {
+    set net [dict get $heads $chain]
+  } else {
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "dft_scan_in\[$chain\]"]
+      $scan_in connect $net
+    }
   }
   set clock [expr {$chain == $scan_config_chain ? "cfg_clk" : "clk"}]
   set position 0
@@ -170,10 +348,16 @@ dict for {chain order} $chains {
     puts $table "$chain\t$position\t$clock\t[$flop getName]"
     incr position
   }
-  set old [$scan_out getNet]
-  $scan_out disconnect
-  if {$old ne "NULL"} { remove_dangling $old }
-  $scan_out connect $net
+  if {$scan_restitch} {
+    set tail [dict get $tails $chain]
+    $tail disconnect
+    $tail connect $net
+  } else {
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    if {$old ne "NULL"} { remove_dangling $old }
+    $scan_out connect $net
+  }
   puts "scan chain $chain: $position flops on $clock"
 }
 close $table

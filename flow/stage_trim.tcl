@@ -19,8 +19,8 @@ if {![info exists trim_clocks]} {
 if {![info exists trim_repair]} {
   set trim_repair 0
 }
-# The constraints' setup uncertainty, which the stage repair adds its floor to
-set setup_uncertainty 30
+# The constraints' setup uncertainty, which the stage repair adds its floor to, read from them
+set setup_uncertainty [constraint_uncertainty setup]
 set trim_buffer BUFx4_ASAP7_75t_R
 set trim_buffers_max 4           ;# per stage, about 140 ps at SS
 set trim_swaps_max 60            ;# threshold swaps per stage
@@ -121,7 +121,9 @@ proc lift_stages {stages window uncertainty} {
   if {[llength $lifted] == 0} {
     return 0
   }
-  repair_timing -setup -setup_margin 0
+  labelled_repair $::stage_name functional setup {
+    repair_timing -setup -setup_margin 0
+  }
   foreach {stage clock_pins} $lifted {
     unset_clock_uncertainty -setup $clock_pins
   }

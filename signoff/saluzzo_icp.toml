@@ -29,7 +29,7 @@ model = ["tb/models/fakeram7_2048x39.sv"]
 hold = { dft_scan_en = 0, dft_test_mode = 0 }
 ports = ["dft_scan_in*", "dft_scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and are stitched after the first placement; the RTL ties the scan outputs low"
+reason = "flops become scan flops after the floorplan, are stitched by location after the first placement and again by clock gate after the last global placement; the RTL ties the scan outputs low"
 
 # CROSSINGS
 [[crossing]]
