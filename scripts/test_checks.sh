@@ -44,7 +44,8 @@ expect_failure check_fanout "a0_flop/QN drives 40 loads" \
   env DEF=tests/cases/bad_placement.def $openroad scripts/check_fanout.tcl
 bad_logs="$build/reports/check_cases/hold_logs"
 mkdir -p "$bad_logs"
-printf '[INFO RSZ-0032] Inserted 5 hold buffers.\n' > "$bad_logs/4_cts.log"
+# Only the tree stage's log, its repair labelled: the route stage's log is missing
+printf 'REPAIR BEGIN stage=tree mode=scan-free kind=hold\n[INFO RSZ-0032] Inserted 5 hold buffers.\nREPAIR END stage=tree mode=scan-free kind=hold hold_buffers=5 functional=5 scan_shift=0 removed=0\n' > "$bad_logs/4_cts.log"
 expect_failure hold_buffers "missing log" \
   python3 scripts/hold_buffers.py "$bad_logs"
 # A chain record that names a flop the layout does not hold
