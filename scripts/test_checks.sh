@@ -43,6 +43,7 @@ expect_failure check_vt "SLVT share" \
 expect_failure check_fanout "a0_flop/QN drives 40 loads" \
   env DEF=tests/cases/bad_placement.def $openroad scripts/check_fanout.tcl
 bad_logs="$build/reports/check_cases/hold_logs"
+rm -rf "$bad_logs"
 mkdir -p "$bad_logs"
 # Only the tree stage's log, its repair labelled: the route stage's log is missing
 printf 'REPAIR BEGIN stage=tree mode=scan-free kind=hold\n[INFO RSZ-0032] Inserted 5 hold buffers.\nREPAIR END stage=tree mode=scan-free kind=hold hold_buffers=5 functional=5 scan_shift=0 removed=0\n' > "$bad_logs/4_cts.log"
@@ -56,10 +57,13 @@ echo "create_clock -name clk -period 1000 [get_ports clk]" > "$bad_hops/clock.sd
 expect_failure scan_hops "no instance no_such_flop in the layout" \
   env LAYOUT=tests/cases/bad_placement.def CHAINS="$bad_hops/chains.tsv" SDC="$bad_hops/clock.sdc" OUT="$bad_hops/hops" $openroad scripts/scan_hops.tcl
 # A stage log whose repair count line stands outside a labelled repair step
-printf 'REPAIR BEGIN stage=tree mode=scan-free kind=hold\n[INFO RSZ-0032] Inserted 5 hold buffers.\nREPAIR END stage=tree mode=scan-free kind=hold hold_buffers=5 functional=5 scan_shift=0 removed=0\n[INFO RSZ-0032] Inserted 7 hold buffers.\n' > "$bad_logs/4_cts.log"
-for log in 5_route.log 5_trim.log 6_eco.log; do cp "$bad_logs/4_cts.log" "$bad_logs/$log"; done
+label_logs="$build/reports/check_cases/hold_logs_label"
+rm -rf "$label_logs"
+mkdir -p "$label_logs"
+printf 'REPAIR BEGIN stage=tree mode=scan-free kind=hold\n[INFO RSZ-0032] Inserted 5 hold buffers.\nREPAIR END stage=tree mode=scan-free kind=hold hold_buffers=5 functional=5 scan_shift=0 removed=0\n[INFO RSZ-0032] Inserted 7 hold buffers.\n' > "$label_logs/4_cts.log"
+for log in 5_route.log 5_trim.log 6_eco.log; do cp "$label_logs/4_cts.log" "$label_logs/$log"; done
 expect_failure hold_buffers_label "unlabelled repair count line" \
-  python3 scripts/hold_buffers.py "$bad_logs"
+  python3 scripts/hold_buffers.py "$label_logs"
 # One flop straight into four input pins of an SRAM clocked 40 ps late, without wires: hold at FF
 # under the SRAM margin
 bad_sram="$build/reports/check_cases/sram_hold"
