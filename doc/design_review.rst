@@ -77,9 +77,9 @@ covers it. Bench runs are named by their ``+test`` argument.
        stage still under it low-threshold twins; no stage is slowed toward
        the band, and stage clock delays are off.
      - stage table on the placed, post-tree, routed and trimmed layouts
-       and on the final netlist (``make stage-slack``): 85.1 ps in run 14,
-       from A0 at 322.3 ps to A15 at 407.5 ps (runs records 07, 08 and
-       13)
+       and on the final netlist (``make stage-slack``): 86.8 ps in run 16,
+       from A0 at 296.0 ps to A10 at 382.8 ps (runs records 07, 08, 13
+       and 15)
    * - R8
      - The east band was 77% full before scan and 90 to 100% after.
      - major
@@ -142,3 +142,19 @@ covers it. Bench runs are named by their ``+test`` argument.
        so the pins stay on track) and 0.2 um between back-to-back macros.
      - floorplan check of macro spacing and pin tracks; router DRC count
        of each routed run
+   * - L2
+     - Release 1.1 needed 5,796 hold buffers, 9% of its routed cells:
+       4,198 sat on scan hops between flops under different clock gates,
+       and the flow's final timing left 7 SRAM write data pins under
+       10 ps of hold at FF (worst 3.4 ps) on SRAM views that are typical
+       only.
+     - major
+     - Chains stitched again by clock gate after the last global
+       placement; clock gates moved to their registers before the tree;
+       each SRAM clock pin on a buffer of its own near the registers'
+       median arrival; delay cells allowed to the hold repair; 12 ps more
+       hold at the SRAM pins on the routed and extracted layout.
+     - ``make hold-buffers``, ``make scan-hops`` and ``make sram-hold`` on
+       the final layout: 2,165 hold buffers, 90 on chain hops, SRAM pins
+       at +26.6 ps or more in run 16 (runs record 15); the 2,000 asked is
+       missed, with the reason there

@@ -316,6 +316,33 @@ path between the clocks is bounded at 1.0 ns.
 Clock gating is used throughout: every register group with an enable sits
 behind a ``clock_gate`` (ASAP7 ICG), whose test enable is ``dft_scan_en``.
 
+Clock tree. The ``clk`` tree serves about 14,600 registers behind 193
+clock gates and the root, and the eight SRAM clock pins. The tree stage:
+
+- moves each clock gate to the middle of its registers before the tree is
+  built (placement left 24 gates over 80 um from their registers, the
+  farthest 244 um), so the tree reaches each gate near its registers;
+- builds the tree with the SRAM clock pins taken off, at a 30 ps skew bound;
+- brings the gated subtrees to a common insertion: a gate whose registers'
+  mean arrival lies more than 15 ps before the registers' median gets
+  buffers at its clock input (the step measures and reports, and adds
+  nothing where no gate is that early);
+- gives each SRAM clock pin a buffer of its own beside the SRAM, fed from
+  the branch of the tree whose arrival lies nearest 30 ps before the
+  registers' median. Release 1.1 hung the SRAMs on their nearest leaves;
+  with the chain order below that clocked two surfel banks 110 to 170 ps
+  after the median in trials, and the write data into them, whose SRAM
+  views ask 50 ps of hold, took 500 to 1,000 hold buffers.
+
+Hold repair runs at the tree and route stages with a 10 ps margin and the
+scan enable free, so that shift paths are repaired too, and may use the
+kit's regular-threshold delay cells, which the layout's cell list bars
+otherwise; paths into the SRAM
+pins get 12 ps more on the routed and extracted layout (trim and ECO
+stages), since their views are typical only. The stage logs label every
+repair step by stage, mode and kind, and count the hold buffers it added,
+functional and scan shift apart.
+
 Timing budgets
 --------------
 
@@ -446,7 +473,39 @@ Test
 ----
 
 Full scan with the kit's scan flops, which have QN only, so chains
-invert. Flops are swapped after the floorplan and stitched by location
-after a first global placement, in eight chains, none mixing the two clocks
-and none ending on a synchronizer's first stage. In mode ``shift`` both
-clocks run at 10 ns with ``dft_scan_en`` and ``dft_test_mode`` at 1.
+invert. Flops are swapped after the floorplan and stitched after a first
+global placement and again after the last (below), in eight chains, none
+mixing the two clocks and none ending on a synchronizer's first stage. In
+mode ``shift`` both clocks run at 10 ns with ``dft_scan_en`` and
+``dft_test_mode`` at 1.
+
+Chain order follows the clock gates. The seven ``clk`` chains each take a
+vertical strip of equal register count (about 2,085 flops, since the
+longest chain sets the shift time). Within a strip, the flops behind one
+clock gate follow each other: the gate groups west of the strip's middle
+are taken north to south and those east of it south to north, so each
+chain starts and ends near its scan pins on the north edge, and inside a
+group the flops run in 8 um bands, alternating east and west. The
+``cfg_clk`` chain is ordered the same way on its own.
+
+Why by gate, and after placement. On release 1.1's layout (stitched by
+location alone) 7,980 of the 14,681 chain hops crossed between gates, and
+they held 4,198 of the 4,235 hold buffers on chain hops; the 1,913 hops
+between two leaves under one gate held 8, and the 4,780 hops on one leaf
+none. Capture clocks were not late on the crossings (the late arrival of
+the capturing flop less the launching one's averaged 0.0 ps at FF, at most
+17.1 ps): the buffers paid for the 5% clock derates on the two branches
+below the point where they part, which only a shared branch avoids. Since
+sharing a gate was enough and sharing a leaf added nothing, the chains are
+grouped by gate before the tree, so that the placed netlist, the
+equivalence check and the scan simulation of the placed netlist already see
+the final order; no reorder after the tree is needed. The chains are first
+stitched by location, which keeps the scan nets short while the placer
+runs, and stitched again by gate after the last global placement, keeping
+the scan pins and their port buffers: stitched by gate before the
+timing-driven placement (run 15), the chains pulled each gate's registers
+together and the two largest stages, A5 and A12, lost 75 and 30 ps of
+placed setup slack.
+A crossing between gates still comes once or twice per gate group in each
+strip (329 crossings in all in run 16), and no lock-up latch is used:
+the crossings stay within one clock, whose hold the repair meets.

@@ -139,6 +139,23 @@ names the commit its netlist and scripts came from.
      - 0
      - 10,885
 
+   * - 15, hold buffer trials
+     - working tree on b66e939
+     - after the tree, some routed
+     - see record
+     - see record
+     - 0
+     - not compared
+     - not compared
+   * - 16, release 1.2
+     - dd4c427, clean build
+     - whole sign-off
+     - +26.8 (flow), +32.3 (sign-off)
+     - +1.1 (flow, functional mode), +10.1 at FF (sign-off)
+     - 0
+     - 0
+     - 10,570
+
 Records
 -------
 
@@ -158,5 +175,8 @@ Records
 - ``r13_release_1_1.rst``: runs 13 and 14, the second re-cut of the
   association stages, the trim's stage repair, the stage tables of each
   round and the whole sign-off of release 1.1.
+- ``r15_release_1_2.rst``: runs 15 and 16, where release 1.1's hold
+  buffers sat, the trials, the chain order by clock gate, the SRAM clock
+  buffers and the whole sign-off of release 1.2.
 - ``signoff.csv``: figures of the last run made with ``--record``, written
   by the sign-off command.

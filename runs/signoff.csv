@@ -4,16 +4,16 @@ saluzzo_icp,bench_assoc_cycles,32781
 saluzzo_icp,bench_assoc_interval,4
 saluzzo_icp,bench_pair_latency,16
 saluzzo_icp,bench_render_cycles,1051
-saluzzo_icp,cell_area_um2,10656.2
+saluzzo_icp,cell_area_um2,10341.7
 saluzzo_icp,core_area_um2,52656
 saluzzo_icp,die_area_um2,54669.6
 saluzzo_icp,excepted_endpoints,310
 saluzzo_icp,exceptions,16
-saluzzo_icp,hold_slack_ns,0.002137
+saluzzo_icp,hold_slack_ns,0.01005
 saluzzo_icp,max_delays_ns,1
 saluzzo_icp,period_ns,1
-saluzzo_icp,power_mw,46.1945
-saluzzo_icp,setup_slack_ns,0.031729
+saluzzo_icp,power_mw,46.2016
+saluzzo_icp,setup_slack_ns,0.032266
 saluzzo_icp,synth_cells,53559
 saluzzo_icp,timed_endpoints,59827
-saluzzo_icp,wire_length_um,450494
+saluzzo_icp,wire_length_um,465564
