@@ -548,3 +548,19 @@ the registers' mean clock arrival. Cutting them further needs shared clock
 branches for those functional hops (clock gate cloning at the leaves, or a
 tree built with the gates at its leaves), or a port budget other than the
 specification's, which this job left alone.
+
+Release run
+-----------
+
+On the same build, at commit 1f0bb34 (release 1.2, whose design and flow
+inputs are those of dd4c427; the commits between change the test script
+and documents only), ``signoff run signoff/saluzzo_icp.toml --release``::
+
+    SIGNOFF PASS saluzzo_icp: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+The record check passed 20 of 20 against the record run's figures. Its
+mutants check set mutant 21 aside by its rule (its note: "set aside by
+rule, without proof, and redrawn: 21") and caught 30 of 30; the record run
+caught 29 of 30 with 21 surviving, as in release 1.1. CI (``.ci/run`` from
+a clean clone with an empty HOME) passed on 1f0bb34 in 14.9 minutes.
