@@ -4,21 +4,11 @@ set corner $::env(CORNER)
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$pnr_dir/7_final.v"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$pnr_dir/7_final.spef"}]
 set table [expr {[info exists ::env(TABLE)] ? $::env(TABLE) : "$build/views/${design}_clock_arrivals_$corner.txt"}]
-foreach input [list $netlist $spef $sdc_func] {
-  if {![file exists $input]} {
-    puts "FAIL missing input $input"
-    exit 1
-  }
-}
+source scripts/final_timing.tcl
+require_inputs [list $netlist $spef $sdc_func]
 
 # ONE CORNER A SESSION
-load_views $corner
-read_verilog $netlist
-link_design $design
-set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
-read_spef $spef
+load_final_timing $corner $netlist $sdc_func $spef
 
 # ARRIVALS AT THE REGISTERS AND SRAMS
 # Early and late figures carry the 5% derates of the constraints. The mean

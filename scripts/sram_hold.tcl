@@ -17,26 +17,9 @@ set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : $sdc_func}]
 set table [expr {[info exists ::env(TABLE)] ? $::env(TABLE) : "$report_dir/sram_hold_$corner.txt"}]
 set min_slack 10.0
 # SPEF=none times the netlist without wires (the check's own bad case)
-set inputs [list $netlist $sdc]
-if {$spef ne "none"} {
-  lappend inputs $spef
-}
-foreach input $inputs {
-  if {![file exists $input]} {
-    puts "FAIL missing input $input"
-    exit 1
-  }
-}
-
-load_views $corner
-read_verilog $netlist
-link_design $design
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-if {$spef ne "none"} {
-  read_spef $spef
-}
+source scripts/final_timing.tcl
+require_inputs [concat [list $netlist $sdc] [expr {$spef eq "none" ? {} : [list $spef]}]]
+load_final_timing $corner $netlist $sdc $spef
 if {[llength [get_ports -quiet dft_scan_en]]} {
   unset_case_analysis [get_ports dft_scan_en]
 }
