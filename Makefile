@@ -24,7 +24,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export SYNTH_DIR RTL_FILES
 
-.PHONY: all synth floorplan place place-check cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold check-views check-cases reset-sim scan-sim sim-cases own-checks ci signoff clean FORCE
+.PHONY: all synth floorplan place place-check cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-checks eco-ci signoff signoff-release signoff-eco clean FORCE
 all: final
 
 # STAMPS
@@ -128,6 +128,7 @@ early: $(PNR_DIR)/3_place.odb
 # The checks after placement run two at a time and all of them run, so one failure hides no other
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+	$(MAKE) eco-ci
 	$(MAKE) place
 	$(MAKE) -j2 -k place-check lec early check-floorplan
 
@@ -207,13 +208,110 @@ sim-cases:
 
 own-checks: check-floorplan check-outline check-fanout check-vt stage-slack check-views reset-sim scan-sim check-cases sim-cases hold-buffers scan-hops sram-hold
 
-# The whole sign-off: every stage to the final views, the sign-off command, then the own checks.
-# Each step runs even when one before it failed, and the target fails if any did.
-signoff: views
+# ECO: GATE REJECT COUNTERS
+# Release 1.2 stays buildable from rtl/ and tb/ as they are. The change stands as patches that are
+# applied to a copy under the build folder, and its layout is the release layout edited by the ECO
+# script: the patched RTL is synthesized, the patch netlist is taken from that synthesis against the
+# routed netlist, and the ECO script adds it to the routed database.
+ECO = gate_counters
+ECO_DIR = $(BUILD)/$(ECO)
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = eco/$(ECO)/rtl.patch eco/$(ECO)/bench.patch
+ECO_SYNTH = $(ECO_DIR)/synth/$(DESIGN).v
+ECO_PNR = $(ECO_DIR)/pnr
+ECO_CONFIG = signoff/$(DESIGN)_$(ECO).toml
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+LIBERTY_SS = $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,--lib $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
+
+INPUTS_eco_source = $(ECO_PATCHES) $(RTL_FILES) $(BENCH_FILES) design.json scripts/eco_design.py
+INPUTS_eco_synth = $(ECO_SRC)/design.json $(ECO_RTL_FILES) tools/synth.tcl $(SETTINGS)
+INPUTS_eco_patch = $(PNR_DIR)/7_final.v $(ECO_SYNTH) scripts/eco_patch.py
+INPUTS_eco_layout = $(PNR_DIR)/7_final.odb $(PNR_DIR)/7_final.spef $(BUILD)/reports/scan_chains.tsv $(ECO_DIR)/patch.txt eco/$(ECO)/eco.tcl flow/repair.tcl flow/stage_procs.tcl $(SETTINGS)
+INPUTS_eco_final = $(ECO_PNR)/6_eco.odb flow/final.tcl $(wildcard flow/stream_gds.*) $(SETTINGS)
+$(STAMP_DIR)/eco_synth.stamp: $(ECO_SRC)/design.json
+$(STAMP_DIR)/eco_patch.stamp: $(ECO_SYNTH) $(PNR_DIR)/7_final.odb
+$(STAMP_DIR)/eco_layout.stamp: $(ECO_DIR)/patch.txt
+$(STAMP_DIR)/eco_final.stamp: $(ECO_PNR)/6_eco.odb
+
+eco-source: $(ECO_SRC)/design.json
+$(ECO_SRC)/design.json: $(STAMP_DIR)/eco_source.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.new
+	mv $@.new $@
+
+eco-synth: $(ECO_SYNTH)
+$(ECO_SYNTH): $(STAMP_DIR)/eco_synth.stamp
+	@mkdir -p $(ECO_DIR)/synth $(ECO_DIR)/logs
+	SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" $(SYNTH_RUN) > $(ECO_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(ECO_DIR)/logs/1_synth.log; exit 1)
+	@grep -h "FLOW-040" $(ECO_DIR)/logs/1_synth.log || true
+
+# The scan outputs are tied low in the RTL and rewired by the layout, so they are not compared
+eco-patch: $(ECO_DIR)/patch.txt
+$(ECO_DIR)/patch.txt: $(STAMP_DIR)/eco_patch.stamp
+	python3 scripts/eco_patch.py --routed $(PNR_DIR)/7_final.v --new $(ECO_SYNTH) $(LIBERTY_SS) \
+	  --inserted-port 'dft_scan_out*' --out $@.new > $(ECO_DIR)/logs/eco_patch.log
+	mv $@.new $@
+	tail -6 $(ECO_DIR)/logs/eco_patch.log
+
+eco-layout: $(ECO_PNR)/6_eco.odb
+$(ECO_PNR)/6_eco.odb: $(STAMP_DIR)/eco_layout.stamp
+	@mkdir -p $(ECO_PNR) $(ECO_DIR)/logs
+	BUILD=$(ECO_DIR) ECO_START_DIR=$(PNR_DIR) ECO_PATCH=$(ECO_DIR)/patch.txt ECO_CHAINS=$(BUILD)/reports/scan_chains.tsv \
+	  $(call pnr,$(ECO_DIR)/logs/6_eco.log,eco/$(ECO)/eco.tcl) > /dev/null
+
+eco-final: $(ECO_PNR)/7_final.odb
+$(ECO_PNR)/7_final.odb: $(STAMP_DIR)/eco_final.stamp
+	BUILD=$(ECO_DIR) $(call pnr,$(ECO_DIR)/logs/7_final.log,flow/final.tcl) > /dev/null
+
+eco-views: eco-final
+	BUILD=$(ECO_DIR) $(OPENROAD) scripts/stage_slack.tcl || [ $$? -eq 3 ]
+	for corner in ss tt ff; do BUILD=$(ECO_DIR) CORNER=$$corner $(OPENROAD) scripts/clock_arrivals.tcl > /dev/null || exit 1; done
+	python3 scripts/pin_table.py --def $(ECO_PNR)/7_final.def > $(ECO_DIR)/views/$(DESIGN)_pins.txt
+
+# The own checks on the ECO layout. The ECO has no placed stage, so the placement checks read its
+# final layout, and the scan run reads the chains as the ECO script left them.
+eco-checks:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	BUILD=$(ECO_DIR) DEF=$(ECO_PNR)/7_final.def $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	python3 scripts/check_outline.py --def $(ECO_PNR)/7_final.def $(LEFS) --netlist $(ECO_SYNTH) || status=1; \
+	BUILD=$(ECO_DIR) DEF=$(ECO_PNR)/7_final.def $(OPENROAD) scripts/check_fanout.tcl || status=1; \
+	python3 scripts/check_vt.py --def $(ECO_PNR)/7_final.def || status=1; \
+	BUILD=$(ECO_DIR) $(OPENROAD) scripts/stage_slack.tcl || status=1; \
+	BUILD=$(ECO_DIR) $(OPENROAD) scripts/check_views.tcl || status=1; \
+	RTL_FILES="$(ECO_RTL_FILES)" $(RESET_SIM) $(ECO_DIR)/sim/reset_rtl 1 rtl || status=1; \
+	$(RESET_SIM) $(ECO_DIR)/sim/reset_synth 1 $(ECO_SYNTH) || status=1; \
+	$(RESET_SIM) $(ECO_DIR)/sim/reset_final 1 $(ECO_PNR)/7_final.v || status=1; \
+	$(SCAN_SIM) $(ECO_DIR)/sim/scan_final $(ECO_PNR)/7_final.v $(ECO_DIR)/reports/scan_chains.tsv || status=1; \
+	python3 scripts/hold_buffers.py $(ECO_DIR)/logs $(ECO_PNR)/7_final.def > $(ECO_DIR)/reports/hold_buffers.txt || status=1; \
+	cat $(ECO_DIR)/reports/hold_buffers.txt; \
+	for corner in ff ss; do BUILD=$(ECO_DIR) CORNER=$$corner LAYOUT=$(ECO_PNR)/7_final.def SPEF=$(ECO_PNR)/7_final.spef $(OPENROAD) scripts/scan_hops.tcl > /dev/null || status=1; done; \
+	cat $(ECO_DIR)/reports/scan_hops_ff.txt $(ECO_DIR)/reports/scan_hops_ss.txt; \
+	BUILD=$(ECO_DIR) $(OPENROAD) scripts/sram_hold.tcl || status=1; \
 	exit $$status
 
+# The source checks of CI on the patched copy
+eco-ci: eco-source
+	signoff run $(ECO_CONFIG) --only $(CI_CHECKS)
+
+# The whole sign-off of release 1.2 and of the ECO: every stage to the final views of both, the
+# sign-off command on each configuration, and the own checks on each layout. Each sign-off runs beside
+# the other layout's own checks. Every step runs even when one before it failed, and the target fails
+# if any did.
+signoff: views eco-views
+	status=0; \
+	$(MAKE) -k -j2 signoff-release eco-checks || status=1; \
+	$(MAKE) -k -j2 signoff-eco own-checks || status=1; \
+	exit $$status
+
+signoff-release:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+signoff-eco:
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS)
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/logs $(BUILD)/stamps $(BUILD)/reports $(BUILD)/lec
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/logs $(BUILD)/stamps $(BUILD)/reports $(BUILD)/lec $(ECO_DIR)
