@@ -24,7 +24,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export SYNTH_DIR RTL_FILES
 
-.PHONY: all synth floorplan place place-check cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-checks eco-ci signoff signoff-release signoff-eco clean FORCE
+.PHONY: all synth floorplan place place-check cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-checks eco-ci check-release-inputs signoff signoff-release signoff-eco clean FORCE
 all: final
 
 # STAMPS
@@ -293,6 +293,13 @@ eco-checks:
 	BUILD=$(ECO_DIR) $(OPENROAD) scripts/sram_hold.tcl || status=1; \
 	exit $$status
 
+# Release 1.2's layout inputs stay those of its commit, so that make rebuilds its database
+RELEASE_1_2 = dd4c427
+RELEASE_1_2_INPUTS = rtl tb constraints design.json signoff/saluzzo_icp.toml flow tools/synth.tcl tools/hooks tools/tools.mk
+check-release-inputs:
+	git diff --exit-code --stat $(RELEASE_1_2) -- $(RELEASE_1_2_INPUTS)
+	@echo "layout inputs of release 1.2 unchanged since $(RELEASE_1_2)"
+
 # The source checks of CI on the patched copy
 eco-ci: eco-source
 	signoff run $(ECO_CONFIG) --only $(CI_CHECKS)
@@ -303,6 +310,7 @@ eco-ci: eco-source
 # if any did.
 signoff: views eco-views
 	status=0; \
+	$(MAKE) check-release-inputs || status=1; \
 	$(MAKE) -k -j2 signoff-release eco-checks || status=1; \
 	$(MAKE) -k -j2 signoff-eco own-checks || status=1; \
 	exit $$status

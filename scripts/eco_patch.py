@@ -18,7 +18,7 @@ import re
 import sys
 from collections import defaultdict
 
-WIDTH = 8192
+WIDTH = 16384
 MASK = (1 << WIDTH) - 1
 BUFFER_PREFIXES = ("BUF", "HB")
 
@@ -404,6 +404,49 @@ def main():
     for net in routed.inputs:
         by_value.setdefault(old_sim.get(net), ((False, 0), net))
 
+    # A net that reads a new register can equal no net of the routed netlist,
+    # however often the random values agree (a carry of twelve bits is 1 once
+    # in 4,096 draws), so it is never cut.
+    reads_new = {}
+
+    def depends_on_new(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in reads_new:
+                stack.pop()
+                continue
+            driver = new_sim.driver.get(current)
+            if driver is None or constant(current) is not None:
+                reads_new[current] = False
+                stack.pop()
+                continue
+            inst = driver[0]
+            master, pins = new.insts[inst]
+            if inst in added_sequential:
+                reads_new[current] = True
+                stack.pop()
+                continue
+            if master not in cells or cells[master]["sequential"]:
+                reads_new[current] = False
+                stack.pop()
+                continue
+            inputs = [nets[0] for pin, nets in pins.items() if pin in cells[master]["inputs"] and nets]
+            pending = [item for item in inputs if item not in reads_new]
+            if pending:
+                stack.extend(pending)
+                continue
+            reads_new[current] = any(reads_new[item] for item in inputs)
+            stack.pop()
+        return reads_new[net]
+
+    # A net that is constant or nearly so over the draws is not cut either,
+    # since it can agree with another rare net by chance; a constant is
+    # copied with its tie cell.
+    def rare(value):
+        ones = bin(value).count("1")
+        return min(ones, WIDTH - ones) < WIDTH // 256
+
     # Copy the cones back to the cut nets
     mapped = {}              # new net -> routed net or new patch net
     copied = []              # new instance names in copy order
@@ -428,7 +471,7 @@ def main():
                 new_nets.append(mapped[current])
                 stack.pop()
                 continue
-            if value in by_value:
+            if value in by_value and not rare(value) and not depends_on_new(current):
                 mapped[current] = by_value[value][1]
                 stack.pop()
                 continue

@@ -17,11 +17,11 @@ reason = "the gate reject counters are a functional ECO on the routed release 1.
 figure = "cells_moved"
 max = 0
 
-# 1.5 times the 484 cells of the patch netlist (424 gates copied from the patched synthesis, 58
+# 1.5 times the 488 cells of the patch netlist (428 gates copied from the patched synthesis, 58
 # registers and 2 clock gates), fixed before the ECO layout was made
 [[goal]]
 figure = "cells_added"
-max = 726
+max = 732
 
 # MODES
 [[mode]]

@@ -272,6 +272,13 @@ foreach inst $start_cells {
   }
 }
 set source_cache [dict create]
+# A leaf or scan enable net that already drives max_fanout pins takes no more
+set max_fanout 32
+proc has_room {net} {
+  global max_fanout
+  return [expr {[llength [$net getITerms]] - 1 < $max_fanout}]
+}
+
 proc cached_source {inst} {
   global source_cache
   if {![dict exists $source_cache $inst]} {
@@ -311,7 +318,7 @@ foreach request $clock_requests {
   set best ""
   set best_distance 0
   foreach peer [expr {$is_gate ? $start_gates : $start_flops}] {
-    if {[cached_source $peer] ne $want} {
+    if {[cached_source $peer] ne $want || ![has_room [[$peer findITerm CLK] getNet]]} {
       continue
     }
     set d [distance $inst $peer]
@@ -332,6 +339,9 @@ foreach inst $gate_enables {
   set best ""
   set best_distance 0
   foreach peer $start_gates {
+    if {![has_room [[$peer findITerm SE] getNet]]} {
+      continue
+    }
     set d [distance $inst $peer]
     if {$best eq "" || $d < $best_distance} {
       set best $peer
@@ -381,7 +391,8 @@ foreach name $new_registers {
     if {![dict exists $chain_of [$peer getName]]} {
       continue
     }
-    if {[dict get $lengths [dict get $chain_of [$peer getName]]] > $shortest + $chain_slack} {
+    if {[dict get $lengths [dict get $chain_of [$peer getName]]] > $shortest + $chain_slack
+        || ![has_room [[$peer findITerm SE] getNet]]} {
       continue
     }
     set d [distance $inst $peer]
