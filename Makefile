@@ -272,11 +272,13 @@ eco-views: eco-final
 	for corner in ss tt ff; do BUILD=$(ECO_DIR) CORNER=$$corner $(OPENROAD) scripts/clock_arrivals.tcl > /dev/null || exit 1; done
 	python3 scripts/pin_table.py --def $(ECO_PNR)/7_final.def > $(ECO_DIR)/views/$(DESIGN)_pins.txt
 
-# The own checks on the ECO layout. The ECO has no placed stage, so the placement checks read its
-# final layout, and the scan run reads the chains as the ECO script left them.
+# The own checks on the ECO layout. The ECO has no placed stage, so the outline and fanout checks
+# read its final layout, and the scan run reads the chains as the ECO script left them. The floorplan
+# check is left out: it judges the bands' fill of a placed layout without fill cells, and the ECO
+# keeps the floorplan, which the frozen table of its sign-off compares. Its hold buffers are the
+# release's and the ECO's own.
 eco-checks:
 	status=0; \
-	BUILD=$(ECO_DIR) DEF=$(ECO_PNR)/7_final.def $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	python3 scripts/check_outline.py --def $(ECO_PNR)/7_final.def $(LEFS) --netlist $(ECO_SYNTH) || status=1; \
 	BUILD=$(ECO_DIR) DEF=$(ECO_PNR)/7_final.def $(OPENROAD) scripts/check_fanout.tcl || status=1; \
 	python3 scripts/check_vt.py --def $(ECO_PNR)/7_final.def || status=1; \
@@ -286,7 +288,7 @@ eco-checks:
 	$(RESET_SIM) $(ECO_DIR)/sim/reset_synth 1 $(ECO_SYNTH) || status=1; \
 	$(RESET_SIM) $(ECO_DIR)/sim/reset_final 1 $(ECO_PNR)/7_final.v || status=1; \
 	$(SCAN_SIM) $(ECO_DIR)/sim/scan_final $(ECO_PNR)/7_final.v $(ECO_DIR)/reports/scan_chains.tsv || status=1; \
-	python3 scripts/hold_buffers.py $(ECO_DIR)/logs $(ECO_PNR)/7_final.def > $(ECO_DIR)/reports/hold_buffers.txt || status=1; \
+	python3 scripts/hold_buffers.py $(LOG_DIR) $(ECO_PNR)/7_final.def --eco eco_$(ECO)=$(ECO_DIR)/logs/6_eco.log > $(ECO_DIR)/reports/hold_buffers.txt || status=1; \
 	cat $(ECO_DIR)/reports/hold_buffers.txt; \
 	for corner in ff ss; do BUILD=$(ECO_DIR) CORNER=$$corner LAYOUT=$(ECO_PNR)/7_final.def SPEF=$(ECO_PNR)/7_final.spef $(OPENROAD) scripts/scan_hops.tcl > /dev/null || status=1; done; \
 	cat $(ECO_DIR)/reports/scan_hops_ff.txt $(ECO_DIR)/reports/scan_hops_ss.txt; \

@@ -20,7 +20,6 @@ from collections import defaultdict
 
 WIDTH = 16384
 MASK = (1 << WIDTH) - 1
-BUFFER_PREFIXES = ("BUF", "HB")
 
 
 # LIBERTY
@@ -305,6 +304,45 @@ class Simulation:
             stack.pop()
         return self.value[net]
 
+    def support(self, net):
+        """The registers, macro outputs and input ports that a net reads."""
+        if not hasattr(self, "supports"):
+            self.supports = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            if constant(current) is not None:
+                self.supports[current] = frozenset()
+                stack.pop()
+                continue
+            driver = self.driver.get(current)
+            if driver is None:
+                self.supports[current] = frozenset(["port:" + current])
+                stack.pop()
+                continue
+            inst, pin, bit = driver
+            master, pins = self.netlist.insts[inst]
+            cell = self.cells.get(master)
+            if cell is None:
+                self.supports[current] = frozenset(["macro:%s/%s[%d]" % (inst, pin, bit)])
+                stack.pop()
+                continue
+            if cell["sequential"]:
+                self.supports[current] = frozenset(["reg:" + inst])
+                stack.pop()
+                continue
+            inputs = [nets[0] for input_pin, nets in pins.items() if input_pin in cell["inputs"] and nets]
+            pending = [item for item in inputs if item not in self.supports]
+            if pending:
+                stack.extend(pending)
+                continue
+            self.supports[current] = frozenset().union(*(self.supports[item] for item in inputs))
+            stack.pop()
+        return self.supports[net]
+
     def get_ready(self, net):
         fixed = constant(net)
         return fixed if fixed is not None else self.value[net]
@@ -391,18 +429,26 @@ def main():
                 net.startswith("clknet") for nets in pins.values() for net in nets):
             for nets in pins.values():
                 clock_nets.update(net for net in nets if net.startswith("clknet"))
-    by_value = {}
+    # Every routed net of a value is a candidate; fewer loads rank first
+    by_value = defaultdict(list)
     for net in old_sim.driver:
         if net in clock_nets or net.startswith("clknet"):
             continue
-        value = old_sim.get(net)
-        inst, _, _ = old_sim.driver[net]
-        master = routed.insts[inst][0]
-        rank = (master.startswith(BUFFER_PREFIXES), len(old_sim.loads[net]))
-        if value not in by_value or rank < by_value[value][0]:
-            by_value[value] = (rank, net)
+        by_value[old_sim.get(net)].append((len(old_sim.loads[net]), net))
     for net in routed.inputs:
-        by_value.setdefault(old_sim.get(net), ((False, 0), net))
+        by_value[old_sim.get(net)].append((0, net))
+    for candidates in by_value.values():
+        candidates.sort()
+
+    # A cut needs the same values and the same registers, macro outputs and
+    # ports read, so that a net which differs from the new one only on a
+    # term of further inputs (a reset ORed with a rare decode) is not taken.
+    def cut_for(net, value):
+        wanted = new_sim.support(net)
+        for _, candidate in by_value.get(value, ()):
+            if old_sim.support(candidate) == wanted:
+                return candidate
+        return None
 
     # A net that reads a new register can equal no net of the routed netlist,
     # however often the random values agree (a carry of twelve bits is 1 once
@@ -471,8 +517,11 @@ def main():
                 new_nets.append(mapped[current])
                 stack.pop()
                 continue
+            cut = None
             if value in by_value and not rare(value) and not depends_on_new(current):
-                mapped[current] = by_value[value][1]
+                cut = cut_for(current, value)
+            if cut is not None:
+                mapped[current] = cut
                 stack.pop()
                 continue
             if driver is None:

@@ -22,7 +22,9 @@ reads those lines alone, and fails:
   ECO log has neither a labelled or skipped hold repair nor the note that
   the stage kept the database as it was.
 
-With a layout (DEF), the hold buffers left in it are counted too.
+With a layout (DEF), the hold buffers left in it are counted too. A
+functional ECO on a finished layout adds its own log with --eco LABEL=LOG,
+whose steps carry stage=LABEL and must include a labelled hold repair.
 """
 import re
 import sys
@@ -95,10 +97,23 @@ def read_steps(path, stage):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
-        sys.exit("usage: hold_buffers.py LOG_DIR [LAYOUT.def]")
-    log_dir = Path(sys.argv[1])
+    arguments = sys.argv[1:]
+    extra = []
+    while "--eco" in arguments:
+        index = arguments.index("--eco")
+        if index + 1 >= len(arguments) or "=" not in arguments[index + 1]:
+            sys.exit("usage: --eco LABEL=LOG")
+        label, log = arguments[index + 1].split("=", 1)
+        extra.append((label, Path(log)))
+        del arguments[index:index + 2]
+    if len(arguments) not in (1, 2):
+        sys.exit("usage: hold_buffers.py LOG_DIR [LAYOUT.def] [--eco LABEL=LOG]...")
+    log_dir = Path(arguments[0])
     rows = []
+    for label, path in extra:
+        steps, _, _ = read_steps(path, label)
+        if not any(kind == "hold" for _, kind, *_ in steps):
+            fail(f"{path}: no labelled hold repair")
     for stage, log in STAGES:
         steps, skipped, kept = read_steps(log_dir / log, LABEL_STAGE[stage])
         has_hold = any(kind == "hold" for _, kind, *_ in steps)
@@ -109,6 +124,9 @@ def main():
         functional = sum(step[3] for step in steps)
         shift = sum(step[4] for step in steps)
         rows.append((stage, functional, shift, log))
+    for label, path in extra:
+        steps, _, _ = read_steps(path, label)
+        rows.append((label, sum(step[3] for step in steps), sum(step[4] for step in steps), str(path)))
     print(f"{'stage':8} {'functional':>10} {'scan shift':>10} {'all':>6}")
     totals = [0, 0]
     for stage, functional, shift, log in rows:
@@ -117,8 +135,8 @@ def main():
         print(f"{stage:8} {functional:10d} {shift:10d} {functional + shift:6d}  ({log})")
     print(f"{'all':8} {totals[0]:10d} {totals[1]:10d} {sum(totals):6d}")
     # The repairs name their buffers holdN; later repairs may remove some
-    if len(sys.argv) == 3:
-        layout = Path(sys.argv[2])
+    if len(arguments) == 2:
+        layout = Path(arguments[1])
         if not layout.exists():
             fail(f"missing layout {layout}")
         placed = 0

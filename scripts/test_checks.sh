@@ -64,6 +64,17 @@ printf 'REPAIR BEGIN stage=tree mode=scan-free kind=hold\n[INFO RSZ-0032] Insert
 for log in 5_route.log 5_trim.log 6_eco.log; do cp "$label_logs/4_cts.log" "$label_logs/$log"; done
 expect_failure hold_buffers_label "unlabelled repair count line" \
   python3 scripts/hold_buffers.py "$label_logs"
+# A functional ECO log whose steps carry another stage's label
+eco_logs="$build/reports/check_cases/hold_logs_eco"
+rm -rf "$eco_logs"
+mkdir -p "$eco_logs"
+printf 'REPAIR BEGIN stage=tree mode=scan-free kind=hold\n[INFO RSZ-0032] Inserted 5 hold buffers.\nREPAIR END stage=tree mode=scan-free kind=hold hold_buffers=5 functional=5 scan_shift=0 removed=0\n' > "$eco_logs/4_cts.log"
+sed 's/stage=tree/stage=route/' "$eco_logs/4_cts.log" > "$eco_logs/5_route.log"
+sed 's/stage=tree/stage=trim/' "$eco_logs/4_cts.log" > "$eco_logs/5_trim.log"
+sed 's/stage=tree/stage=eco/' "$eco_logs/4_cts.log" > "$eco_logs/6_eco.log"
+cp "$eco_logs/5_route.log" "$eco_logs/eco_gate_counters.log"
+expect_failure hold_buffers_eco "step labelled stage=route in the eco_gate_counters log" \
+  python3 scripts/hold_buffers.py "$eco_logs" --eco "eco_gate_counters=$eco_logs/eco_gate_counters.log"
 # One flop straight into four input pins of an SRAM clocked 40 ps late, without wires: hold at FF
 # under the SRAM margin
 bad_sram="$build/reports/check_cases/sram_hold"

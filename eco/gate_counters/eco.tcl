@@ -376,6 +376,7 @@ dict for {chain names} $chains {
 # The chains stay within a few flops of each other: a register goes only
 # into a chain that is at most chain_slack flops longer than the shortest.
 set chain_slack 8
+set enable_groups [dict create]
 foreach name $new_registers {
   set inst [dict get $new_cells $name]
   set lengths [dict create]
@@ -418,10 +419,34 @@ foreach name $new_registers {
     $output connect [odb::dbNet_create $block "eco_scan_[dict size $chain_of]"]
   }
   $next_input connect [$output getNet]
-  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+  dict lappend enable_groups [[$best findITerm SE] getNet] $inst
   dict set chains $chain [linsert $names [expr {$position + 1}] [$inst getName]]
   dict set chain_of [$inst getName] $chain
 }
+
+# The new registers of each scan enable net hang on one buffer of their own,
+# which the electrical repair may size, while the release's enable buffers
+# keep their size.
+set enable_buffer_master BUFx4f_ASAP7_75t_R
+set group 0
+dict for {source flops} $enable_groups {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $enable_buffer_master] "eco_scan_enable_buffer_$group"]
+  set net [odb::dbNet_create $block "eco_scan_enable_$group"]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach flop $flops {
+    [$flop findITerm SE] connect $net
+    lassign [$flop getLocation] flop_x flop_y
+    incr x $flop_x
+    incr y $flop_y
+  }
+  $buffer setLocation [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+  $buffer setPlacementStatus PLACED
+  incr group
+}
+puts "$stage_name: $group scan enable buffers for [llength $new_registers] new registers"
 
 set table [open $report_dir/scan_chains.tsv w]
 puts $table $header
