@@ -7,6 +7,13 @@ finding below was shown with a failing case. The fix went into the plan and
 the interface specification, and each row names the test or run that
 covers it. Bench runs are named by their ``+test`` argument.
 
+The gate reject counts of release 1.3 were reviewed in the same way from
+the requirements, the plan, the interface specification and the change
+itself (rows E1 to E5). Rows G1 to G5 are further hazards of that change,
+each given with the failing case of a design that gets it wrong. The tests
+named in the E and G rows are in release 1.3's bench, which is release
+1.2's bench with the ECO's test patch applied.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -158,3 +165,137 @@ covers it. Bench runs are named by their ``+test`` argument.
        the final layout: 2,165 hold buffers, 90 on chain hops, SRAM pins
        at +26.6 ps or more in run 16 (runs record 15); the 2,000 asked is
        missed, with the reason there
+   * - E1
+     - Free-running reject counters could not be matched to a tile. Tile
+       N's inlier count is held through tile N+1 (32,768 cycles or more),
+       while tile N+1's rejects start about 1,400 cycles after tile N's
+       end, so every read mixed two tiles.
+     - critical
+     - Two 14-bit fields per tile, counted beside the inlier count and
+       copied with it into the result registers at the tile's end.
+     - ``backtoback``: a one-surfel tile whose hit fails both gates
+       (counts 1 and 1), then a full tile during which the one-surfel tile's
+       reject counts and inlier count are read twice, once the running
+       tile has 16 rejects of each gate and again 1,200 pixels before its
+       end
+   * - E2
+     - A 16-bit counter wraps only after 65,536 rejects, 64 tiles or more
+       (2.16 million cycles), beyond the bench's time, so a mutant of its
+       top bit could not be caught.
+     - major
+     - 14-bit fields per tile, which never wrap because a tile has at most
+       1,024 hits.
+     - ``sizes``: a tile of 1,024 surfels on pixels of their own whose
+       hits all fail both gates, read as 1,024 in both fields with no
+       inlier
+   * - E3
+     - Sign-off of the patched copy without coverage and mutants would let
+       a field that no test reads land.
+     - major
+     - The release 1.3 configuration runs the same checks as release
+       1.2's in CI (lock, design, bench, coverage and mutants).
+     - coverage and mutants of the release 1.3 configuration on the
+       patched copy
+   * - E4
+     - The mutant draw on the patched RTL takes the class of mutant 21
+       again (``a4_hit`` stuck at 1 in the enable of the A5 data clock
+       gate), which changes no output, so no test can catch it.
+     - minor
+     - None in the design. Its pending row stays, with its case, for both
+       configurations.
+     - pending list row of the A5 data clock gate
+   * - E5
+     - Editing the interface specification in place would leave release
+       1.2, which the build still makes and signs off, without a valid
+       specification, since its model and testbench check version 0x01.
+     - major
+     - The specification gives both builds: version 0x01 and 0 at 0xBA
+       and 0xBB in release 1.2, version 0x02 and the reject counts in
+       release 1.3.
+     - release 1.2's bench, unchanged, reads version 0x01 at power-on in
+       every run and 0 at 0xBA and 0xBB in ``registers``. Release 1.3's
+       bench reads version 0x02 in every run and both fields in every
+       results check.
+   * - G1
+     - A skipped pixel (spacing error or early) travels the pipeline
+       beside the hits, so a count taken from the gate outputs without the
+       associated qualifier adds it.
+     - major
+     - The counts take only associated pixels with a hit.
+     - ``pixels``: gate class tile with a spacing error ahead of every
+       third hit, some with ``pixel_first``, and three early pixels ahead
+       of the tile's first pixel, each failing both gates against the
+       surfel of the hit that follows
+   * - G2
+     - A count of hits that fail either gate counts a hit that fails
+       both once in each field, a count of one gate alone misses the hits
+       that fail both, and a count from the pass flags alone also counts
+       the pixels without a hit, whose flags are 0.
+     - major
+     - Each field counts its own gate's failures, on hits only.
+     - ``pixels``: gate class tile of 61 hits passing both gates, 37
+       failing the normal gate alone, 29 the distance gate alone and 17
+       both, so every wrong rule gives another count, among more than
+       8,000 pixels without a hit, and the distance gate at DIST_SQ and
+       DIST_SQ + 1
+   * - G3
+     - A count that treats a pixel with the framing flag as skipped drops
+       its hit from both fields.
+     - minor
+     - Framing pixels count as any other associated pixel.
+     - ``pixels``: hits of every class with ``pixel_first`` in the gate
+       class tile
+   * - G4
+     - A core reset in mid-association that clears the result fields but
+       not the running counts, or the reverse, gives the next tile the
+       lost tile's rejects, or a read after the reset the old tile's.
+     - major
+     - The core reset clears both the running counts and the result
+       fields.
+     - ``core_reset``: reset at pixel 3,000 over a tile's nonzero reject
+       results, both fields read from the first cfg_clk cycle after the
+       release, and the resets at pixel 4,000 and in mid-render each
+       followed by a full tile
+   * - G5
+     - A configuration reset that reaches the result fields through the
+       register file's clk side clears tile N's counts inside the read
+       window.
+     - major
+     - The running counts and result fields take the core reset only.
+     - ``cfg_reset``: reset at pixel 3,000 of the first tile, after
+       rejects of both gates, and that tile's counts at its end. Reset at
+       pixel 3,000 of the last tile, with both fields read from the first
+       cfg_clk cycle after the release as the first tile's counts
+   * - L3
+     - Release 1.2's flow repaired and judged hold with the scan enable
+       free only. In the functional mode its final timing read +1.1 ps at
+       FF (a full adder path into the A7 distance rows), so an ECO that
+       kept that practice could leave a functional hold miss unseen until
+       sign-off.
+     - major
+     - The ECO script repairs hold in the functional mode and with the
+       scan enable free, each with the SRAM pins' margin, and reports
+       both before and after.
+     - ECO log of run 18 (runs record 17) and the sign-off's hold checks
+       of the ECO configuration
+   * - L4
+     - The patch netlist is cut where a new net takes the same values as a
+       routed net over random draws. A routed net that differs from the
+       new one only on a rare term (a reset ORed with a decode of eleven
+       inputs) passes that test, and the ECO layout then computes another
+       function.
+     - critical
+     - A cut needs equal values, the same registers, macro outputs and
+       ports read, no new register read and values that are not nearly
+       constant. Equivalence proves every register of the ECO layout.
+     - equivalence of the ECO configuration (runs 17 and 18)
+   * - L5
+     - New registers hung on the nearest clock leaf or scan enable net of
+       the release layout add loads to buffers that the ECO must not
+       resize: one leaf reached 52 loads and one enable pin 332 ps of
+       slew.
+     - major
+     - A leaf or enable net takes new pins only under the 32-load limit,
+       and the new registers of each enable net hang on a buffer of their
+       own.
+     - fanout and slew checks of the ECO configuration (run 18)

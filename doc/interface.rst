@@ -10,6 +10,10 @@ targets are derived in the design plan.
 
 All times in cycles are cycles of ``clk`` unless stated otherwise.
 
+Two builds are specified. Release 1.3 is release 1.2 with a count of gate
+rejects per tile in the results, made as an ECO, and the two differ only as
+`Builds`_ gives.
+
 Ports
 -----
 
@@ -422,11 +426,24 @@ Each accumulator is a 40-bit signed register that saturates:
 acc = min(max(acc + term, -2^39), 2^39 - 1). The inlier count is 14 bits.
 Skipped pixels add nothing.
 
+Release 1.3 also counts the hits that each gate turns away. An associated
+pixel with a hit adds 1 to the normal reject count if its normal test
+fails, and 1 to the distance reject count if its distance test fails, so a
+hit that fails both tests counts in both. A skipped pixel and a pixel
+without a hit count in neither, and a pixel with the framing flag counts
+as any other associated pixel. The normal reject count of a tile is
+therefore the number of its records with hit 1 and normal pass 0, and the
+distance reject count the number with hit 1 and distance pass 0. Both
+counts are 14 bits and never wrap, because a tile has at most 1,024 hits.
+Every stored surfel holds at most one index entry, and an entry is
+rewritten invalid when it is read.
+
 After the last associated pixel of the tile has added its terms, the 28
-accumulators, the inlier count and the tile number are copied into the
-result registers, the results-ready bit is set, and the accumulators and
-inlier count restart from 0. If the results-ready bit was already set and
-is not cleared in the same cycle, the overrun bit is set as well.
+accumulators, the inlier count, the reject counts (release 1.3) and the
+tile number are copied into the result registers, the results-ready bit
+is set, and the accumulators, the inlier count and the reject counts
+restart from 0. If the results-ready bit was already set and is not
+cleared in the same cycle, the overrun bit is set as well.
 
 Registers
 ---------
@@ -456,8 +473,9 @@ core reset and wrap.
    * - 0x00
      - ``ID``
      - RO
-     - [31:16] 0x5A1C, [15:8] version 0x01, [2:0] ``ASSOC_INTERVAL``
-     - 0x5A1C_010n
+     - [31:16] 0x5A1C, [15:8] version v (see `Builds`_), [2:0]
+       ``ASSOC_INTERVAL``
+     - 0x5A1C_0v0n
    * - 0x01
      - ``STATUS``
      - RO, W1C
@@ -535,9 +553,44 @@ core reset and wrap.
      - RO
      - [15:0] tile counter value of the result tile
      - 0
+   * - 0xBA
+     - ``RESULT_NORMAL_REJECTS``
+     - RO
+     - [13:0] normal reject count of the result tile (release 1.3)
+     - 0
+   * - 0xBB
+     - ``RESULT_DISTANCE_REJECTS``
+     - RO
+     - [13:0] distance reject count of the result tile (release 1.3)
+     - 0
 
 The tile counter counts finished associate phases since the core reset,
 in 16 bits. The first tile after a core reset has tile number 0.
+
+Builds
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - ``ID`` version
+     - 0xBA and 0xBB
+   * - release 1.2
+     - 0x01
+     - unlisted, read 0 and ignore writes
+   * - release 1.3
+     - 0x02
+     - reject counts of the result tile
+
+Software tells the builds apart by the version and reads the reject counts
+only from version 0x02. In release 1.3 the reject counts follow the rules
+of the other result registers. They are copied with the inlier count at
+the tile's end and hold until the next tile's end, so the host reads them
+in the same window as the other results. The next copy overwrites them
+even while results ready is still set, and then sets overrun. Only the
+core reset clears them. Everything else in this document holds for both
+builds.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -556,7 +609,7 @@ Where requests meet
        the ring table between tiles.
    * - Result read during accumulation
      - Reads the result registers of the previous tile, never the running
-       accumulators.
+       accumulators or counts.
    * - Result read in the cycle of a copy
      - Returns the old or the new word; which is free. The two halves of
        a term can therefore come from different tiles, which the host
@@ -602,9 +655,10 @@ request, as it does between requests.
 
 Core reset alone (``rst_n``):
 
-- clears the pipelines, the render queue, the accumulators, the result
-  registers, ``STATUS`` bits 0 and 1, the tile counter and all counters,
-  and drops every record in flight;
+- clears the pipelines, the render queue, the accumulators, the inlier and
+  reject counts of the running tile, the result registers, ``STATUS`` bits
+  0 and 1, the tile counter and all counters, and drops every record in
+  flight;
 - sets the core-reset-seen bit, which stays set until a write of 1 clears
   it;
 - restarts the sweep, so ``surfel_ready`` and ``map_ready`` stay 0 for
