@@ -24,7 +24,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export SYNTH_DIR RTL_FILES
 
-.PHONY: all synth floorplan place place-check cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-checks eco-ci check-release-inputs signoff signoff-release signoff-eco clean FORCE
+.PHONY: all synth floorplan place place-check cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-pictures eco-checks eco-ci check-release-inputs signoff signoff-release signoff-eco clean FORCE
 all: final
 
 # STAMPS
@@ -271,6 +271,12 @@ eco-views: eco-final
 	BUILD=$(ECO_DIR) $(OPENROAD) scripts/stage_slack.tcl || [ $$? -eq 3 ]
 	for corner in ss tt ff; do BUILD=$(ECO_DIR) CORNER=$$corner $(OPENROAD) scripts/clock_arrivals.tcl > /dev/null || exit 1; done
 	python3 scripts/pin_table.py --def $(ECO_PNR)/7_final.def > $(ECO_DIR)/views/$(DESIGN)_pins.txt
+
+# The ECO layout with the cells that the ECO added marked, copied to doc/ for the README
+eco-pictures: eco-final
+	$(PYTHON) scripts/draw_layout.py --def $(ECO_PNR)/7_final.def $(LEFS) --top $(DESIGN) \
+	  --highlight $(ECO_DIR)/reports/eco_cells.txt --out $(ECO_DIR)/views/$(DESIGN)_eco_cells.png
+	cp $(ECO_DIR)/views/$(DESIGN)_eco_cells.png doc/layout_eco_cells.png
 
 # The own checks on the ECO layout. The ECO has no placed stage, so the outline and fanout checks
 # read its final layout, and the scan run reads the chains as the ECO script left them. The floorplan

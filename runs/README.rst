@@ -156,6 +156,23 @@ names the commit its netlist and scripts came from.
      - 0
      - 10,570
 
+   * - 17, ECO trials
+     - 45be775 to 71a6225, on run 16's database
+     - ECO layout and its final views
+     - +26.8 (flow, each trial)
+     - +1.0 to +1.1 (flow, functional mode), +10.5 with the scan enable free
+     - not routed globally anew (incremental)
+     - 0
+     - see record
+   * - 18, release 1.3
+     - bc4f3c5, clean build of release 1.2 and the ECO
+     - whole sign-off of both
+     - +26.8 (flow, both layouts), +32.3 (sign-off, both)
+     - +10.1 at FF (sign-off, both); ECO flow +1.0 functional, +10.5 with the scan enable free
+     - incremental, none reported
+     - 0
+     - 10,570 (release 1.2), 10,659 (ECO)
+
 Records
 -------
 
@@ -178,5 +195,8 @@ Records
 - ``r15_release_1_2.rst``: runs 15 and 16, where release 1.1's hold
   buffers sat, the trials, the chain order by clock gate, the SRAM clock
   buffers and the whole sign-off of release 1.2.
+- ``r17_release_1_3.rst``: runs 17 and 18, the gate reject counters as an
+  ECO on release 1.2's routed database, the trials and the whole sign-off
+  of both configurations.
 - ``signoff.csv``: figures of the last run made with ``--record``, written
   by the sign-off command.

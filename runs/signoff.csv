@@ -17,3 +17,21 @@ saluzzo_icp,setup_slack_ns,0.032266
 saluzzo_icp,synth_cells,53559
 saluzzo_icp,timed_endpoints,59827
 saluzzo_icp,wire_length_um,465564
+saluzzo_icp_gate_counters,assoc_tile_excess_cycles,13
+saluzzo_icp_gate_counters,bench_assoc_cycles,32781
+saluzzo_icp_gate_counters,bench_assoc_interval,4
+saluzzo_icp_gate_counters,bench_pair_latency,16
+saluzzo_icp_gate_counters,bench_render_cycles,1051
+saluzzo_icp_gate_counters,cell_area_um2,10430.2
+saluzzo_icp_gate_counters,core_area_um2,52656
+saluzzo_icp_gate_counters,die_area_um2,54669.6
+saluzzo_icp_gate_counters,excepted_endpoints,310
+saluzzo_icp_gate_counters,exceptions,16
+saluzzo_icp_gate_counters,hold_slack_ns,0.010051
+saluzzo_icp_gate_counters,max_delays_ns,1
+saluzzo_icp_gate_counters,period_ns,1
+saluzzo_icp_gate_counters,power_mw,46.2119
+saluzzo_icp_gate_counters,setup_slack_ns,0.032265
+saluzzo_icp_gate_counters,synth_cells,53791
+saluzzo_icp_gate_counters,timed_endpoints,60063
+saluzzo_icp_gate_counters,wire_length_um,485780
