@@ -375,3 +375,18 @@ was laid out and signed off in the north orientation only. A mirrored
 placement would move the west pins to the east edge and mirror the M9
 straps, which the SoC grid must then meet; it has not been checked here.
 Each instance draws its own power, so the SoC budget counts two.
+
+Release 1.3
+-----------
+
+Release 1.3 is the same block with the gate reject counts added by an
+ECO. Its die, pins, pin order and the place of every release 1.2 cell are
+those of release 1.2, which its sign-off compares, so the LEF and the
+floorplan slot do not change. Its own views (GDS, LEF, SS, TT and FF
+Liberty, netlist, SPEF, SDC per mode, stage table, clock arrivals and pin
+list) come from ``make eco-views`` under ``build/gate_counters/views``.
+Its Liberty views were checked against the routed ECO layout at each
+corner (run 18); they were not compared with release 1.2's views. Software tells the two builds apart by
+the version field of ``ID`` (0x01 or 0x02) and reads 0xBA and 0xBB only
+from version 0x02. Its power at TT on the workload is 46.21 mW against
+46.20 mW, an estimate as before.

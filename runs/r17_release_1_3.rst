@@ -194,6 +194,18 @@ sign-off reads it higher, and its worst hold at FF is +10.1 ps in both
 layouts.
 
 
+Release runs
+------------
+
+The record run's figures were committed in 039f4c8, the release commit.
+On the same build at that commit, ``signoff run CONFIG --release -j 7``
+for both configurations side by side, each with its own output folder::
+
+  SIGNOFF PASS saluzzo_icp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS saluzzo_icp_gate_counters: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  record       20 of 20 items passed   (each configuration)
+  PASS  mutants      2 of 2 items passed     (each: mutant 21's class set aside by rule)
+
 What was not checked
 --------------------
 
