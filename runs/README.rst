@@ -172,6 +172,14 @@ names the commit its netlist and scripts came from.
      - incremental, none reported
      - 0
      - 10,570 (release 1.2), 10,659 (ECO)
+   * - 19, release 1.3 rebuilt
+     - e1f21cd, clean build on a replaced machine
+     - whole sign-off of both, release runs
+     - as run 18 (both layouts)
+     - as run 18 (both layouts)
+     - incremental, none reported
+     - 0
+     - as run 18
 
 Records
 -------
@@ -195,8 +203,8 @@ Records
 - ``r15_release_1_2.rst``: runs 15 and 16, where release 1.1's hold
   buffers sat, the trials, the chain order by clock gate, the SRAM clock
   buffers and the whole sign-off of release 1.2.
-- ``r17_release_1_3.rst``: runs 17 and 18, the gate reject counters as an
-  ECO on release 1.2's routed database, the trials and the whole sign-off
-  of both configurations.
+- ``r17_release_1_3.rst``: runs 17 to 19, the gate reject counters as an
+  ECO on release 1.2's routed database, the trials, the whole sign-off
+  of both configurations and its repeat on a replaced machine.
 - ``signoff.csv``: figures of the last run made with ``--record``, written
   by the sign-off command.

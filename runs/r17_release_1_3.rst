@@ -1,5 +1,5 @@
-Runs 17 and 18: release 1.3, the gate reject counters as an ECO
-===============================================================
+Runs 17 to 19: release 1.3, the gate reject counters as an ECO
+==============================================================
 
 Release 1.3 adds two result fields per tile, the hits that the normal gate
 and the distance gate turn away, and the version 0x02 in ``ID`` (interface
@@ -205,6 +205,36 @@ for both configurations side by side, each with its own output folder::
   SIGNOFF PASS saluzzo_icp_gate_counters: 30 passed; not applicable: antenna, rebuilt, levels, faults
   PASS  record       20 of 20 items passed   (each configuration)
   PASS  mutants      2 of 2 items passed     (each: mutant 21's class set aside by rule)
+
+Run 19: the same build on another machine
+-----------------------------------------
+
+The build machine was replaced after run 18. From a clean clone of
+e1f21cd (release 1.3's inputs with documents changed since) and an empty
+build folder, eight threads, ``make signoff SIGNOFF_ARGS=--record`` gave
+exit 0 in 46 minutes, for the first 10 of them beside the CI run below.
+Release 1.2's final DEF (sha256 6091f442d51c...), final netlist
+(5b471a992261...) and synthesized netlist (fc67c63186cf...) came out as
+in runs 16 and 18, ``make check-release-inputs`` passed, and the record
+run wrote ``runs/signoff.csv`` with no byte changed. The ECO layout's final
+DEF has sha256 a8b071a64c66... and its final netlist 2cd3ef55d2bf...;
+run 18 did not write these down, so they are given here for later
+rebuilds to compare::
+
+  SIGNOFF PASS saluzzo_icp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS saluzzo_icp_gate_counters: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The own checks passed on both layouts, the bad-input cases failing as
+they should. On the same build at e1f21cd, ``signoff run CONFIG --release
+-j 7`` for both configurations side by side (38 and 41 minutes)::
+
+  SIGNOFF PASS saluzzo_icp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS saluzzo_icp_gate_counters: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  record       20 of 20 items passed   (each configuration)
+  PASS  mutants      2 of 2 items passed     (each: mutant 21's class set aside by rule)
+
+``.ci/run`` on a clean clone of e1f21cd with an empty home folder passed
+in 9.9 minutes, beside the build.
 
 What was not checked
 --------------------
