@@ -248,6 +248,11 @@ What was not checked
   sat on index bank write data pins that the functional mode, with the
   SRAM margin, judged short of hold, paths that release 1.2's scan-free
   repair had not judged.
+- The sign-off's rtl check, the ECO's final netlist against the patched
+  RTL, left 701 of 45,301 compare points to 20,000 random cycles (the
+  accumulator's scaled operands, as in release 1.2's 704 of 45,127); the
+  proof of every register is that of the final netlist against the
+  patched synthesis (run 19's release run).
 - The patch netlist's cuts rest on random values and supports. A cut that
   is wrong shows only at equivalence, as both wrong cuts above did; the
   script does not prove its cuts itself.
