@@ -51,8 +51,11 @@ flags, 2 x 14 counts, 2 x 14 result fields) and 2 clock gates. The changed
 endpoints of the release layout are the 14 low bits of the read result
 register, the two read group bits (the result window now ends at 0xBB) and
 bits 8 and 9 of the misc read register (the version). The cells_added goal
-of the ECO configuration, 1.5 times 488, was written in before the ECO
-layout was first made.
+of the ECO configuration was written in before the ECO layout was first
+made, as 726, 1.5 times the patch netlist's 484 cells then (45be775). The
+cut rules of cf6eb91 gave 488 cells, and the goal was set to 732, 1.5
+times 488, in the same commit, before the third and fourth layouts; the
+signed-off layout is the fourth's.
 
 Run 17: trials on the working tree
 -----------------------------------
