@@ -111,8 +111,11 @@ views: final
 
 # The layout picture and the routing picture, copied to doc/ for the README
 PYTHON ?= $(or $(PYTHON_EXE),python3)
+# The layout picture of a final DEF: $(1) the DEF, $(2) the picture, $(3) further options
+draw_layout = $(PYTHON) scripts/draw_layout.py --def $(1) $(LEFS) --top $(DESIGN) $(3) --out $(2)
+
 pictures: $(PNR_DIR)/7_final.odb
-	$(PYTHON) scripts/draw_layout.py --def $(PNR_DIR)/7_final.def $(LEFS) --top $(DESIGN) --out $(BUILD)/views/$(DESIGN)_layout.png
+	$(call draw_layout,$(PNR_DIR)/7_final.def,$(BUILD)/views/$(DESIGN)_layout.png)
 	cp $(BUILD)/views/$(DESIGN)_layout.png doc/layout.png
 	cp $(BUILD)/views/$(DESIGN).png doc/layout_routing.png
 
@@ -274,8 +277,7 @@ eco-views: eco-final
 
 # The ECO layout with the cells that the ECO added marked, copied to doc/ for the README
 eco-pictures: eco-final
-	$(PYTHON) scripts/draw_layout.py --def $(ECO_PNR)/7_final.def $(LEFS) --top $(DESIGN) \
-	  --highlight $(ECO_DIR)/reports/eco_cells.txt --out $(ECO_DIR)/views/$(DESIGN)_eco_cells.png
+	$(call draw_layout,$(ECO_PNR)/7_final.def,$(ECO_DIR)/views/$(DESIGN)_eco_cells.png,--highlight $(ECO_DIR)/reports/eco_cells.txt)
 	cp $(ECO_DIR)/views/$(DESIGN)_eco_cells.png doc/layout_eco_cells.png
 
 # The own checks on the ECO layout. The ECO has no placed stage, so the outline and fanout checks
