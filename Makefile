@@ -7,7 +7,7 @@ export BUILD THREADS PLATFORM_DIR
 include tools/tools.mk
 export FLOW_HOOKS
 
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 # Checks that CI runs on the sources; mutants and coverage join as the testbench matures
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -16,15 +16,23 @@ PNR_DIR = $(BUILD)/pnr
 LOG_DIR = $(BUILD)/logs
 STAMP_DIR = $(BUILD)/stamps
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+# A speed grade (GRADE=fast) takes its own functional constraints and release 1.2's pin assignment
+GRADE ?=
+export GRADE
+ifeq ($(GRADE),)
 SDC = constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
 SETTINGS = flow/settings.tcl $(SDC)
+else
+SDC = constraints/$(DESIGN)_$(GRADE).func.sdc constraints/$(DESIGN).shift.sdc
+SETTINGS = flow/settings.tcl $(SDC) flow/pin_assignment.tsv
+endif
 
 # The RTL file list is the one that the sign-off reads
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
 export SYNTH_DIR RTL_FILES
 
-.PHONY: all synth floorplan place place-check cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-pictures eco-checks eco-ci check-release-inputs signoff signoff-release signoff-eco clean FORCE
+.PHONY: all synth floorplan place place-check cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-pictures eco-checks eco-ci fast-design layout-checks grade-sdc check-grade-sdc pin-assignment check-release-inputs release-checksums signoff signoff-release signoff-eco signoff-fast clean FORCE
 all: final
 
 # STAMPS
@@ -33,14 +41,15 @@ all: final
 STAMP_EXTRA = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(TOOL_VERSIONS)
 export STAMP_EXTRA
 
+STAGE_HOOKS = $(wildcard $(FLOW_HOOKS)/*.tcl)
 INPUTS_synth = $(RTL_FILES) tools/synth.tcl $(SETTINGS)
 INPUTS_floorplan = $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/pin_constraints.tcl flow/scan_insert.tcl $(SETTINGS) $(wildcard $(FLOW_HOOKS)/*.tcl)
 INPUTS_place = $(PNR_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/pin_constraints.tcl $(SETTINGS) $(wildcard $(FLOW_HOOKS)/*.tcl)
-INPUTS_cts = $(PNR_DIR)/3_place.odb flow/cts.tcl flow/repair.tcl flow/stage_skew.tcl flow/stage_procs.tcl $(SETTINGS)
-INPUTS_route = $(PNR_DIR)/4_cts.odb flow/route.tcl flow/repair.tcl $(SETTINGS)
-INPUTS_trim = $(PNR_DIR)/5_route.odb flow/trim.tcl flow/incremental.tcl flow/repair.tcl flow/stage_trim.tcl flow/stage_procs.tcl $(SETTINGS)
-INPUTS_eco = $(PNR_DIR)/5_trim.odb flow/eco.tcl flow/incremental.tcl flow/repair.tcl flow/stage_procs.tcl $(SETTINGS)
-INPUTS_final = $(PNR_DIR)/6_eco.odb flow/final.tcl $(wildcard flow/stream_gds.*) $(SETTINGS)
+INPUTS_cts = $(PNR_DIR)/3_place.odb flow/cts.tcl flow/repair.tcl flow/stage_skew.tcl flow/stage_procs.tcl $(SETTINGS) $(STAGE_HOOKS)
+INPUTS_route = $(PNR_DIR)/4_cts.odb flow/route.tcl flow/repair.tcl $(SETTINGS) $(STAGE_HOOKS)
+INPUTS_trim = $(PNR_DIR)/5_route.odb flow/trim.tcl flow/incremental.tcl flow/repair.tcl flow/stage_trim.tcl flow/stage_procs.tcl $(SETTINGS) $(STAGE_HOOKS)
+INPUTS_eco = $(PNR_DIR)/5_trim.odb flow/eco.tcl flow/incremental.tcl flow/repair.tcl flow/stage_procs.tcl $(SETTINGS) $(STAGE_HOOKS)
+INPUTS_final = $(PNR_DIR)/6_eco.odb flow/final.tcl $(wildcard flow/stream_gds.*) $(SETTINGS) $(STAGE_HOOKS)
 
 $(STAMP_DIR)/%.stamp: FORCE
 	@sh flow/stamp.sh $@ $(INPUTS_$*)
@@ -114,10 +123,12 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 # The layout picture of a final DEF: $(1) the DEF, $(2) the picture, $(3) further options
 draw_layout = $(PYTHON) scripts/draw_layout.py --def $(1) $(LEFS) --top $(DESIGN) $(3) --out $(2)
 
+LAYOUT_PICTURE ?= doc/layout.png
+ROUTING_PICTURE ?= doc/layout_routing.png
 pictures: $(PNR_DIR)/7_final.odb
 	$(call draw_layout,$(PNR_DIR)/7_final.def,$(BUILD)/views/$(DESIGN)_layout.png)
-	cp $(BUILD)/views/$(DESIGN)_layout.png doc/layout.png
-	cp $(BUILD)/views/$(DESIGN).png doc/layout_routing.png
+	cp $(BUILD)/views/$(DESIGN)_layout.png $(LAYOUT_PICTURE)
+	cp $(BUILD)/views/$(DESIGN).png $(ROUTING_PICTURE)
 
 # CHECKS
 # Equivalence of the last placed netlist with the RTL
@@ -132,8 +143,11 @@ early: $(PNR_DIR)/3_place.odb
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
 	$(MAKE) eco-ci
+	$(MAKE) check-grade-sdc
 	$(MAKE) place
 	$(MAKE) -j2 -k place-check lec early check-floorplan
+	$(MAKE) fast-place
+	$(MAKE) -j2 -k fast-place-check fast-lec fast-early fast-check-floorplan
 
 # The floorplan and scan check reads the placed design and the flow's settings
 check-floorplan: $(PNR_DIR)/3_place.odb
@@ -209,7 +223,8 @@ sim-cases:
 	! $(SCAN_SIM) $(SIM_DIR)/case_scan tests/cases/scan_tiny.v tests/cases/scan_tiny_chains.tsv
 	! $(SCAN_SIM) $(SIM_DIR)/case_short tests/cases/scan_tiny.v tests/cases/scan_tiny_short.tsv
 
-own-checks: check-floorplan check-outline check-fanout check-vt stage-slack check-views reset-sim scan-sim check-cases sim-cases hold-buffers scan-hops sram-hold
+LAYOUT_CHECKS = check-floorplan check-outline check-fanout check-vt stage-slack check-views reset-sim scan-sim hold-buffers scan-hops sram-hold
+own-checks: $(LAYOUT_CHECKS) check-cases sim-cases
 
 # ECO: GATE REJECT COUNTERS
 # Release 1.2 stays buildable from rtl/ and tb/ as they are. The change stands as patches that are
@@ -230,8 +245,8 @@ LIBERTY_SS = $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,--lib 
 INPUTS_eco_source = $(ECO_PATCHES) $(RTL_FILES) $(BENCH_FILES) design.json scripts/eco_design.py
 INPUTS_eco_synth = $(ECO_SRC)/design.json $(ECO_RTL_FILES) tools/synth.tcl $(SETTINGS)
 INPUTS_eco_patch = $(PNR_DIR)/7_final.v $(ECO_SYNTH) scripts/eco_patch.py
-INPUTS_eco_layout = $(PNR_DIR)/7_final.odb $(PNR_DIR)/7_final.spef $(BUILD)/reports/scan_chains.tsv $(ECO_DIR)/patch.txt eco/$(ECO)/eco.tcl flow/repair.tcl flow/stage_procs.tcl $(SETTINGS)
-INPUTS_eco_final = $(ECO_PNR)/6_eco.odb flow/final.tcl $(wildcard flow/stream_gds.*) $(SETTINGS)
+INPUTS_eco_layout = $(PNR_DIR)/7_final.odb $(PNR_DIR)/7_final.spef $(BUILD)/reports/scan_chains.tsv $(ECO_DIR)/patch.txt eco/$(ECO)/eco.tcl flow/repair.tcl flow/stage_procs.tcl $(SETTINGS) $(STAGE_HOOKS)
+INPUTS_eco_final = $(ECO_PNR)/6_eco.odb flow/final.tcl $(wildcard flow/stream_gds.*) $(SETTINGS) $(STAGE_HOOKS)
 $(STAMP_DIR)/eco_synth.stamp: $(ECO_SRC)/design.json
 $(STAMP_DIR)/eco_patch.stamp: $(ECO_SYNTH) $(PNR_DIR)/7_final.odb
 $(STAMP_DIR)/eco_layout.stamp: $(ECO_DIR)/patch.txt
@@ -303,33 +318,85 @@ eco-checks:
 	BUILD=$(ECO_DIR) $(OPENROAD) scripts/sram_hold.tcl || status=1; \
 	exit $$status
 
-# Release 1.2's layout inputs stay those of its commit, so that make rebuilds its database
-RELEASE_1_2 = dd4c427
-RELEASE_1_2_INPUTS = rtl tb constraints design.json signoff/saluzzo_icp.toml flow tools/synth.tcl tools/hooks tools/tools.mk
+# SPEED GRADE 1.1 GHZ
+# Release 1.3's function, the patched copy of the ECO, through every stage of the flow in a build
+# folder of its own, with the grade's clocks, release 1.2's pins fixed and SLVT cells for the layout's
+# repairs. Every target of the flow runs for the grade as fast-TARGET (make fast-place, fast-views).
+FAST = fast
+FAST_DIR = $(BUILD)/$(FAST)
+FAST_CONFIG = signoff/$(DESIGN)_$(FAST).toml
+FAST_SDC = constraints/$(DESIGN)_$(FAST).func.sdc
+FAST_CLK_PS = 909
+FAST_CFG_CLK_PS = 3636
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_DIR) GRADE=$(FAST) SIGNOFF_CONFIG=$(FAST_CONFIG) RTL_FILES="$(ECO_RTL_FILES)" \
+  LAYOUT_PICTURE=doc/layout_$(FAST).png ROUTING_PICTURE=doc/layout_$(FAST)_routing.png
+
+INPUTS_fast_design = $(ECO_SRC)/design.json scripts/grade_design.py
+$(STAMP_DIR)/fast_design.stamp: $(ECO_SRC)/design.json
+
+fast-design: $(FAST_DIR)/design.json
+$(FAST_DIR)/design.json: $(STAMP_DIR)/fast_design.stamp
+	@mkdir -p $(FAST_DIR)
+	python3 scripts/grade_design.py $(ECO_SRC)/design.json --clock clk=$(FAST_CLK_PS) --clock cfg_clk=$(FAST_CFG_CLK_PS) \
+	  --sdc $(FAST_SDC) > $@.new
+	mv $@.new $@
+
+fast-%: $(FAST_DIR)/design.json
+	$(FAST_MAKE) $*
+
+layout-checks: $(LAYOUT_CHECKS)
+
+# The grade's constraints are written from the functional ones, and CI compares the two
+grade-sdc:
+	python3 scripts/grade_sdc.py constraints/$(DESIGN).func.sdc $(FAST_CLK_PS) $(FAST_CFG_CLK_PS) > $(FAST_SDC)
+
+check-grade-sdc:
+	python3 scripts/grade_sdc.py constraints/$(DESIGN).func.sdc $(FAST_CLK_PS) $(FAST_CFG_CLK_PS) | diff -u $(FAST_SDC) -
+
+# The grade's pins are release 1.2's, written once from its final layout
+pin-assignment: $(PNR_DIR)/7_final.odb
+	python3 scripts/pin_assignment.py --def $(PNR_DIR)/7_final.def --source "release 1.2" > flow/pin_assignment.tsv
+
+# RELEASES 1.2 AND 1.3
+# The sources that no grade touches stay those of release 1.3's commit. The layout scripts and
+# constraints may change, so the layouts of both releases must come out byte for byte as the table
+# of their checksums, written from run 19's build, gives them.
+RELEASE_1_3 ?= 039f4c8
+RELEASE_1_3_INPUTS = rtl tb eco design.json signoff/saluzzo_icp.toml signoff/saluzzo_icp_gate_counters.toml
 check-release-inputs:
-	git diff --exit-code --stat $(RELEASE_1_2) -- $(RELEASE_1_2_INPUTS)
-	@echo "layout inputs of release 1.2 unchanged since $(RELEASE_1_2)"
+	git diff --exit-code --stat $(RELEASE_1_3) -- $(RELEASE_1_3_INPUTS)
+	@echo "sources of releases 1.2 and 1.3 unchanged since $(RELEASE_1_3)"
+
+release-checksums:
+	python3 scripts/release_checksums.py --build $(BUILD) --table tools/release_checksums.tsv
 
 # The source checks of CI on the patched copy
 eco-ci: eco-source
 	signoff run $(ECO_CONFIG) --only $(CI_CHECKS)
 
-# The whole sign-off of release 1.2 and of the ECO: every stage to the final views of both, the
-# sign-off command on each configuration, and the own checks on each layout. Each sign-off runs beside
-# the other layout's own checks. Every step runs even when one before it failed, and the target fails
-# if any did.
-signoff: views eco-views
+# The whole sign-off of releases 1.2 and 1.3 and of the grade: every stage to the final views of the
+# three layouts, the release sources and checksums, the sign-off command on each configuration, and
+# the own checks on each layout. Each sign-off runs beside another layout's own checks. Every step
+# runs even when one before it failed, and the target fails if any did. Only the grade's figures are
+# recorded; the releases are judged against their committed rows.
+signoff: views eco-views fast-views
 	status=0; \
 	$(MAKE) check-release-inputs || status=1; \
+	$(MAKE) release-checksums || status=1; \
 	$(MAKE) -k -j2 signoff-release eco-checks || status=1; \
 	$(MAKE) -k -j2 signoff-eco own-checks || status=1; \
+	$(MAKE) -k -j2 signoff-fast fast-layout-checks || status=1; \
 	exit $$status
 
+RELEASE_SIGNOFF_ARGS = $(filter-out --record,$(SIGNOFF_ARGS))
 signoff-release:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) $(RELEASE_SIGNOFF_ARGS)
 
 signoff-eco:
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS)
+	signoff run $(ECO_CONFIG) $(RELEASE_SIGNOFF_ARGS)
+
+signoff-fast:
+	signoff run $(FAST_CONFIG) $(SIGNOFF_ARGS)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/logs $(BUILD)/stamps $(BUILD)/reports $(BUILD)/lec $(ECO_DIR)
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/logs $(BUILD)/stamps $(BUILD)/reports $(BUILD)/lec $(ECO_DIR) $(FAST_DIR)

@@ -20,8 +20,10 @@ set scan_restitch 0
 source flow/scan_stitch.tcl
 
 # PINS
-source flow/pin_constraints.tcl
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+if {$pin_assignment eq ""} {
+  source flow/pin_constraints.tcl
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+}
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
@@ -29,7 +31,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 # PINS AND PORT BUFFERS
 # The pins move once more to where the logic settled, and every port that switches gets a buffer.
 # Test mode is held at 0, which would leave its port out.
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+if {$pin_assignment eq ""} {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+}
 unset_case_analysis [get_ports dft_test_mode]
 buffer_ports
 set_case_analysis 0 [get_ports dft_test_mode]

@@ -64,9 +64,18 @@ proc with_sram_hold_margin {body} {
 # 30 ps at SS each. While a hold repair runs, the regular-threshold delay
 # cells are allowed, and barred again afterwards; they serve hold buffers
 # alone.
+# At 1.1 GHz they cost too much setup: a delay cell's SS delay is about 2.7 times its FF delay,
+# against about 2 for a buffer, and A0's input paths carried 145 ps of them at SS for 54 ps at FF
+# (run 20), so the grade's hold repairs use plain buffers alone.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+if {$grade ne ""} {
+  set hold_delay_cells {}
+}
 proc with_hold_delay_cells {body} {
   global hold_delay_cells
+  if {[llength $hold_delay_cells] == 0} {
+    return [uplevel 1 $body]
+  }
   set cells [get_lib_cells [lmap name $hold_delay_cells { string cat */ $name }]]
   if {[llength $cells] == 0} {
     error "no delay cells among the loaded libraries"

@@ -7,9 +7,17 @@ set pnr_dir $build/pnr
 set report_dir $build/reports
 
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+
+# SPEED GRADE
+# Empty for the 1.0 GHz releases; the 1.1 GHz grade (fast) takes its own constraints, release 1.2's
+# pins and SLVT cells for the layout's repairs.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+if {$grade ni {"" fast}} { error "unknown speed grade '$grade'" }
+
 set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+if {$grade eq "fast"} { lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef }
 set macro_names {fakeram_256x128 fakeram7_2048x39}
 set macro_lefs [lmap name $macro_names { string cat $platform_dir/lef/$name.lef }]
 set rc_script $platform_dir/setRC.tcl
@@ -18,8 +26,10 @@ set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
 # LIBRARIES BY CORNER
 set corners {ss ff}              ;# loaded together where setup and hold are repaired
-# LVT and RVT only. SLVT is left out, which keeps the specification's 35% SLVT cap met by construction.
+# LVT and RVT only at 1.0 GHz, which keeps the specification's 35% SLVT cap met by construction. The
+# 1.1 GHz grade adds SLVT, which synthesis leaves out and the layout's repairs use where a path needs it.
 set vt_flavours {RVT LVT}
+if {$grade eq "fast"} { lappend vt_flavours SLVT }
 set corner_tags {ss SS tt TT ff FF}
 foreach {corner tag} $corner_tags {
   set lib_files($corner) {}
@@ -37,13 +47,14 @@ foreach {corner tag} $corner_tags {
 # CELLS
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN and swap to SDFH after the floorplan
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHLx* DLLx* DFFASRHQN*}
+set synth_dont_use [expr {"SLVT" in $vt_flavours ? {*_ASAP7_75t_SL} : {}}]
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 # Both flavours in use must fill, or the filler step stops on a row next to an L cell (DPL-0050)
 set fill_cells {}
-foreach flavour {R L} {
+foreach flavour [lmap vt $vt_flavours { string map {VT {}} $vt }] {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
@@ -56,8 +67,29 @@ foreach flavour {R L} {
 set stage_clock_delays 0
 
 # CONSTRAINTS
-set sdc_func constraints/$design.func.sdc
+set sdc_func [expr {$grade eq "" ? "constraints/$design.func.sdc" : "constraints/${design}_$grade.func.sdc"}]
 set sdc_shift constraints/$design.shift.sdc
+
+# SYNTHESIS
+# The compute stages (A4 to A16) are synthesized with a margin that holds them near the slack of A0,
+# for the stage balance target. A0 spends the fixed west input budget and about 80 ps of logic, so
+# the margin is the clk period less both (520 ps at 1.0 GHz, 429 ps at 1.1 GHz).
+proc sdc_number {pattern} {
+  global sdc_func
+  set handle [open $sdc_func]
+  set text [read $handle]
+  close $handle
+  set found [regexp -all -inline -line $pattern $text]
+  if {[llength $found] != 2} { error "$sdc_func matches '$pattern' [expr {[llength $found] / 2}] times, not once" }
+  return [lindex $found 1]
+}
+set clk_period [sdc_number {^create_clock -name clk -period ([0-9.]+) }]
+set west_input_budget [sdc_number {^set_input_delay \{\*\}\$core -max ([0-9.]+) \$west_inputs$}]
+set stage_margin [expr {$clk_period - $west_input_budget - 80}]
+
+# PINS
+# The grade keeps release 1.2's pins, from a pin assignment written once from its final DEF
+set pin_assignment [expr {$grade eq "" ? "" : "flow/pin_assignment.tsv"}]
 
 # LAYERS
 set signal_layers M2-M7          ;# M1 carries only cell pins and rails

@@ -60,6 +60,10 @@ proc swap_worst_path {pin from to} {
     if {$instance eq "" || [string match SDF* $cell] || [string match ICG* $cell]} {
       continue
     }
+    # Delay cells are there for hold, so they keep their threshold in the SLVT pass
+    if {$to eq "SL" && [string match HB* $cell]} {
+      continue
+    }
     set twin [get_lib_cells -quiet */${cell}_ASAP7_75t_$to]
     if {[llength $twin] == 0} {
       continue
@@ -135,13 +139,17 @@ proc lift_stages {stages window uncertainty} {
 }
 
 proc trim_thresholds {stages chain window swaps_max} {
+  global vt_flavours
   set slacks [stage_slacks $stages]
   set balanced [concat 0 [lrange $chain 1 end]]
   set edits 0
-  # Lift the lowest, against the highest as it stands
+  # Lift the lowest, against the highest as it stands, with SLVT twins after LVT where the grade has them
   lassign [balanced_range $slacks] lowest highest
   foreach stage $balanced {
     incr edits [swap_stage $stages $stage slacks 1 [expr {$highest - $window}] R L $swaps_max low]
+    if {"SLVT" in $vt_flavours} {
+      incr edits [swap_stage $stages $stage slacks 1 [expr {$highest - $window}] L SL $swaps_max "super-low"]
+    }
   }
   return $edits
 }

@@ -119,4 +119,22 @@ else
   failed=1
 fi
 
+# A rebuild whose release 1.3 netlist differs by one byte from the table's
+bad_sums="$build/reports/check_cases/release_checksums"
+rm -rf "$bad_sums"
+mkdir -p "$bad_sums/stamps" "$bad_sums/synth" "$bad_sums/pnr" "$bad_sums/views" "$bad_sums/gate_counters/pnr" "$bad_sums/gate_counters/views"
+for stamp in synth final eco_final; do echo "THREADS=8 case" > "$bad_sums/stamps/$stamp.stamp"; done
+for file in synth/saluzzo_icp.v pnr/7_final.def pnr/7_final.v views/saluzzo_icp.func.sdc views/saluzzo_icp.shift.sdc \
+  gate_counters/pnr/7_final.def gate_counters/pnr/7_final.v gate_counters/views/saluzzo_icp.func.sdc gate_counters/views/saluzzo_icp.shift.sdc; do
+  echo "$file" > "$bad_sums/$file"
+done
+python3 scripts/release_checksums.py --build "$bad_sums" --table "$bad_sums/table.tsv" --write --source "a check case" > /dev/null
+echo "changed" >> "$bad_sums/gate_counters/pnr/7_final.v"
+expect_failure release_checksums "release_1_3 gate_counters/pnr/7_final.v differs" \
+  python3 scripts/release_checksums.py --build "$bad_sums" --table "$bad_sums/table.tsv"
+
+# Release 1.3's commit against an older one, whose sources lack the ECO
+expect_failure release_inputs "eco/gate_counters/rtl.patch" \
+  make --no-print-directory check-release-inputs RELEASE_1_3=dd4c427
+
 exit $failed
