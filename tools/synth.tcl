@@ -7,7 +7,7 @@ file mkdir $out_dir
 # LIBRARIES
 set_thread_count $threads
 foreach lib $lib_files(ss) { read_liberty $lib }
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $synth_dont_use]
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 set_tie_cells -high $tie_high -low $tie_low
@@ -29,16 +29,15 @@ read_rtl -top $design {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_func
 
 # Synthesis spends spare time on area, which builds every association stage to just meet the clock.
-# A 520 ps margin on the compute stages (A4 to A16) keeps them near the slack of A0, which the input
-# budget fixes, for the stage balance target. Each stage is cut to about 500 ps of placed logic, so the
-# margin can be met.
+# The stage margin of the settings keeps the compute stages near the slack of A0. Each stage is cut to
+# about 500 ps of placed logic, so the margin can be met.
 set stage_margin_pins {}
 foreach pin [all_registers -data_pins] {
   if {[regexp {(^|[./])a([0-9]+)_} [get_full_name $pin] -> lead stage] && $stage >= 4} {
     lappend stage_margin_pins $pin
   }
 }
-set_path_margin 520 -to $stage_margin_pins
+set_path_margin $stage_margin -to $stage_margin_pins
 
 # Clock gates are instantiated on purpose, also those whose enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
