@@ -44,7 +44,7 @@ export STAMP_EXTRA
 STAGE_HOOKS = $(wildcard $(FLOW_HOOKS)/*.tcl)
 INPUTS_synth = $(RTL_FILES) tools/synth.tcl $(SETTINGS)
 INPUTS_floorplan = $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/pin_constraints.tcl flow/scan_insert.tcl $(SETTINGS) $(wildcard $(FLOW_HOOKS)/*.tcl)
-INPUTS_place = $(PNR_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/pin_constraints.tcl $(SETTINGS) $(wildcard $(FLOW_HOOKS)/*.tcl)
+INPUTS_place = $(PNR_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/stage_procs.tcl flow/pin_constraints.tcl $(SETTINGS) $(wildcard $(FLOW_HOOKS)/*.tcl)
 INPUTS_cts = $(PNR_DIR)/3_place.odb flow/cts.tcl flow/repair.tcl flow/stage_skew.tcl flow/stage_procs.tcl $(SETTINGS) $(STAGE_HOOKS)
 INPUTS_route = $(PNR_DIR)/4_cts.odb flow/route.tcl flow/repair.tcl $(SETTINGS) $(STAGE_HOOKS)
 INPUTS_trim = $(PNR_DIR)/5_route.odb flow/trim.tcl flow/incremental.tcl flow/repair.tcl flow/stage_trim.tcl flow/stage_procs.tcl $(SETTINGS) $(STAGE_HOOKS)

@@ -7,57 +7,23 @@
 # the two largest stages (A5, 816 registers behind one gate; A12, 615) lost 75 and 30 ps of placed
 # setup slack.
 
+source flow/stage_procs.tcl
 set block [ord::get_db_block]
 file mkdir $report_dir
 
 # CLOCK OF EACH FLOP
-# A clock pin is traced back through clock gates and buffers to its port
-proc clock_port_of {net} {
-  global clock_of_net
-  if {[info exists clock_of_net($net)]} { return $clock_of_net($net) }
-  set port ""
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} { set port [$bterm getName] }
-  }
-  if {$port eq ""} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set driver [$iterm getInst]
-      foreach pin {CLK A} {
-        set input [$driver findITerm $pin]
-        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-          set port [clock_port_of [$input getNet]]
-          break
-        }
-      }
-    }
-  }
-  set clock_of_net($net) $port
-  return $port
+# The port at the root of a flop's clock, through clock gates and buffers,
+# and the nearest clock gate above the flop, or the root. A hop between
+# flops under one gate shares that gate's whole branch of the clock tree, so
+# its launch and capture clocks differ only below the gate.
+proc clock_port_of {flop} {
+  lassign [clock_origin [$flop findITerm CLK] 1] kind port
+  return [expr {$kind eq "port" ? $port : ""}]
 }
 
-# CLOCK GATE OF EACH FLOP
-# The nearest clock gate above a clock pin, through buffers, or the root.
-# A hop between flops under one gate shares that gate's whole branch of the
-# clock tree, so its launch and capture clocks differ only below the gate.
-proc clock_gate_of {net} {
-  global gate_of_net
-  if {[info exists gate_of_net($net)]} { return $gate_of_net($net) }
-  set gate root
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      set gate [$driver getName]
-    } else {
-      set input [$driver findITerm A]
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        set gate [clock_gate_of [$input getNet]]
-      }
-    }
-  }
-  set gate_of_net($net) $gate
-  return $gate
+proc clock_gate_of {flop} {
+  lassign [clock_origin [$flop findITerm CLK]] kind gate
+  return [expr {$kind eq "gate" ? [$gate getName] : "root"}]
 }
 
 # UNITS
@@ -84,13 +50,13 @@ dict for {base inst} $flops {
   if {[dict exists $second_stages $base]} continue
   set members [list $inst]
   if {[regexp {^(.*)stage1$} $base -> prefix]} { lappend members [dict get $flops ${prefix}stage2] }
-  set clock [clock_port_of [[$inst findITerm CLK] getNet]]
+  set clock [clock_port_of $inst]
   if {$clock ni {clk cfg_clk}} { error "flop [$inst getName] is clocked from '$clock'" }
   foreach member $members {
-    if {[clock_port_of [[$member findITerm CLK] getNet]] ne $clock} { error "synchronizer [$member getName] mixes clocks" }
+    if {[clock_port_of $member] ne $clock} { error "synchronizer [$member getName] mixes clocks" }
   }
   lassign [$inst getLocation] x y
-  lappend units($clock) [list $x $y $members [clock_gate_of [[$inst findITerm CLK] getNet]]]
+  lappend units($clock) [list $x $y $members [clock_gate_of $inst]]
 }
 
 # ORDER BY LOCATION, THEN BY CLOCK GATE

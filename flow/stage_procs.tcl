@@ -83,10 +83,12 @@ proc solve_stage_delays {slacks chain limits} {
   error "no stage floor above -1000 ps"
 }
 
-# CLOCK GROUPS
-# A stage's registers under a clock gate that clocks that stage alone are
-# delayed at the gate's clock input; any other register of the stage is
-# delayed at its own clock pin, one buffer per leaf net.
+# CLOCK ORIGIN
+# A clock pin is traced up its net through buffers and inverters to what
+# drives it: {gate inst} for a clock gate, {port name} for an input port,
+# {cell inst} for any other cell, or nothing for an undriven net or a ring
+# of buffers. With through_gates set, the walk goes on from a clock gate's
+# own clock input.
 proc clock_driver {iterm} {
   set net [$iterm getNet]
   foreach other [$net getITerms] {
@@ -97,28 +99,45 @@ proc clock_driver {iterm} {
   return ""
 }
 
-proc clock_root_gate {clock_iterm} {
-  set iterm $clock_iterm
-  while {1} {
+proc clock_origin {iterm {through_gates 0}} {
+  for {set step 0} {$step < 64 && [$iterm getNet] ne "NULL"} {incr step} {
+    foreach bterm [[$iterm getNet] getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
     set driver [clock_driver $iterm]
     if {$driver eq ""} {
-      return ""
+      return {}
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-      return $inst
+      if {!$through_gates} {
+        return [list gate $inst]
+      }
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return [list cell $inst]
     }
-    if {![regexp {^(BUF|INV)} $master]} {
-      return ""
-    }
-    set iterm [$inst findITerm A]
     if {$iterm eq "NULL"} {
-      return ""
+      return [list cell $inst]
     }
   }
+  return {}
 }
 
+proc clock_root_gate {clock_iterm} {
+  lassign [clock_origin $clock_iterm] kind gate
+  return [expr {$kind eq "gate" ? $gate : ""}]
+}
+
+# CLOCK GROUPS
+# A stage's registers under a clock gate that clocks that stage alone are
+# delayed at the gate's clock input; any other register of the stage is
+# delayed at its own clock pin, one buffer per leaf net.
 proc gate_sinks {gate} {
   set sinks {}
   set queue [list [[$gate findITerm GCLK] getNet]]

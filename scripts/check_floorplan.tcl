@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/stage_procs.tcl
 
 set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$pnr_dir/3_place.def"}]
 set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$report_dir/floorplan_check.txt"}]
@@ -383,28 +384,6 @@ foreach bterm [$block getBTerms] {
 note "ports checked: $pins_seen"
 
 # SCAN CHAINS
-proc clock_source {net depth} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [$bterm getName]
-    }
-  }
-  if {$depth > 32} {
-    return ""
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return ""
-  }
-  foreach pin {CLK A} {
-    set input [[$driver getInst] findITerm $pin]
-    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-      return [clock_source [$input getNet] [expr {$depth + 1}]]
-    }
-  }
-  return ""
-}
-
 # The next scan input on a net, through buffers and inverters that scan
 # repair may have put on the way
 proc next_scan_loads {net} {
@@ -468,7 +447,10 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     }
     dict set chained [$flop getName] $chain
     lappend flops $flop
-    set clock [clock_source [[$flop findITerm CLK] getNet] 0]
+    lassign [clock_origin [$flop findITerm CLK] 1] kind clock
+    if {$kind ne "port"} {
+      set clock ""
+    }
     if {$clock ni $clocks} {
       lappend clocks $clock
     }

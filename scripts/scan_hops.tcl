@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/stage_procs.tcl
 
 # SCAN HOPS AND CLOCK INSERTION BY CLOCK GATE
 # Reads a layout (DEF, with the flow's extraction when SPEF is set, else
@@ -48,9 +49,6 @@ if {[llength [get_ports -quiet dft_scan_en]]} {
 }
 set block [ord::get_db_block]
 
-# CLOCK GATE OF A NET
-# The nearest clock gate (ICG) above a clock net, through buffers and
-# inverters, or the clock port's name at the root.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -60,30 +58,22 @@ proc driver_of {net} {
   return ""
 }
 
-proc gate_of {net} {
+# CLOCK GATE OF A CLOCK PIN
+# The nearest clock gate (ICG) above a clock pin, or the clock port's name
+# at the root, looked up once for each leaf net
+proc gate_of {iterm} {
   global gate_memo
-  set name [$net getName]
-  if {[info exists gate_memo($name)]} {
-    return $gate_memo($name)
-  }
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    set ports [$net getBTerms]
-    set result [expr {[llength $ports] ? "root:[[lindex $ports 0] getName]" : "undriven:$name"}]
-  } else {
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set result [$inst getName]
-    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-      set input [$inst findITerm A]
-      set result [gate_of [$input getNet]]
-    } else {
-      set result "other:[$inst getName]"
+  set name [[$iterm getNet] getName]
+  if {![info exists gate_memo($name)]} {
+    lassign [clock_origin $iterm] kind found
+    switch $kind {
+      gate { set gate_memo($name) [$found getName] }
+      port { set gate_memo($name) "root:$found" }
+      cell { set gate_memo($name) "other:[$found getName]" }
+      default { set gate_memo($name) "undriven:$name" }
     }
   }
-  set gate_memo($name) $result
-  return $result
+  return $gate_memo($name)
 }
 
 # CHAINS
@@ -172,14 +162,14 @@ dict for {chain order} $chain_order {
       set net [$input getNet]
     }
     set capture_clock [[$flop findITerm CLK] getNet]
-    set capture_gate [gate_of $capture_clock]
+    set capture_gate [gate_of [$flop findITerm CLK]]
     if {$previous eq ""} {
       set class "from scan-in port"
       set launch_gate "-"
       set skew 0.0
     } else {
       set launch_clock [[$previous findITerm CLK] getNet]
-      set launch_gate [gate_of $launch_clock]
+      set launch_gate [gate_of [$previous findITerm CLK]]
       if {$launch_clock eq $capture_clock} {
         set class "same leaf"
       } elseif {$launch_gate eq $capture_gate} {
@@ -233,7 +223,7 @@ foreach pin [all_registers -clock_pins -rise_clock clk] {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
-  set group [gate_of [$iterm getNet]]
+  set group [gate_of $iterm]
   set low [pin_arrival $iterm arrival_min_rise]
   set high [pin_arrival $iterm arrival_max_rise]
   if {![info exists group_count($group)]} {
