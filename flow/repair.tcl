@@ -16,17 +16,25 @@ proc constraint_uncertainty {kind} {
   return [lindex $found 1]
 }
 
+# SETTINGS FOR ONE BLOCK
+# A setting is changed, the block runs in the caller's frame, and the
+# setting is restored, also when the block fails. A wrapper must call it by
+# tailcall, or the block would run in the wrapper's own frame.
+proc with_setting {change restore body} {
+  eval $change
+  catch {uplevel 1 $body} result options
+  eval $restore
+  return -options $options $result
+}
+
 # SCAN ENABLE FREE
 # The functional mode holds the scan enable at 0, so its own nets are
 # constant there: the timer leaves them out of the slew and capacitance
 # counts, and the shift paths out of hold. Work that must see them runs in a
-# block with the scan enable free, which is held again afterwards, also when
-# the block fails.
+# block with the scan enable free.
 proc with_scan_enable_free {body} {
-  unset_case_analysis [get_ports dft_scan_en]
-  set code [catch {uplevel 1 $body} result options]
-  set_case_analysis 0 [get_ports dft_scan_en]
-  return -options $options $result
+  tailcall with_setting {unset_case_analysis [get_ports dft_scan_en]} \
+    {set_case_analysis 0 [get_ports dft_scan_en]} $body
 }
 
 # HOLD MARGIN AT THE SRAM PINS
@@ -52,10 +60,9 @@ proc sram_clock_pins {} {
 proc with_sram_hold_margin {body} {
   global sram_hold_margin
   set pins [sram_clock_pins]
-  set_clock_uncertainty -hold [expr {[constraint_uncertainty hold] + $sram_hold_margin}] $pins
-  set code [catch {uplevel 1 $body} result options]
-  unset_clock_uncertainty -hold $pins
-  return -options $options $result
+  set uncertainty [expr {[constraint_uncertainty hold] + $sram_hold_margin}]
+  tailcall with_setting [list set_clock_uncertainty -hold $uncertainty $pins] \
+    [list unset_clock_uncertainty -hold $pins] $body
 }
 
 # DELAY CELLS FOR HOLD
@@ -80,10 +87,7 @@ proc with_hold_delay_cells {body} {
   if {[llength $cells] == 0} {
     error "no delay cells among the loaded libraries"
   }
-  unset_dont_use $cells
-  set code [catch {uplevel 1 $body} result options]
-  set_dont_use $cells
-  return -options $options $result
+  tailcall with_setting [list unset_dont_use $cells] [list set_dont_use $cells] $body
 }
 
 # LABELLED REPAIRS
