@@ -323,10 +323,6 @@ clock gates and the root, and the eight SRAM clock pins. The tree stage:
   built (placement left 24 gates over 80 um from their registers, the
   farthest 244 um), so the tree reaches each gate near its registers;
 - builds the tree with the SRAM clock pins taken off, at a 30 ps skew bound;
-- brings the gated subtrees to a common insertion: a gate whose registers'
-  mean arrival lies more than 15 ps before the registers' median gets
-  buffers at its clock input (the step measures and reports, and adds
-  nothing where no gate is that early);
 - gives each SRAM clock pin a buffer of its own beside the SRAM, fed from
   the branch of the tree whose arrival lies nearest 30 ps before the
   registers' median. Release 1.1 hung the SRAMs on their nearest leaves;
