@@ -37,6 +37,26 @@ if {$pin_assignment eq ""} {
 unset_case_analysis [get_ports dft_test_mode]
 buffer_ports
 set_case_analysis 0 [get_ports dft_test_mode]
+
+# The grade's setup repairs remove buffers, a port's among them (surfel_valid in run 20), so the
+# nets between the ports and their buffers are kept as they are
+if {$grade ne ""} {
+  set kept 0
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set cells [get_cells -quiet -of_objects [concat $loads $drivers]]
+    if {[llength $cells] == 1 && [regexp {^(input|output)[0-9]+$} [get_full_name $cells]]} {
+      set_dont_touch $net
+      incr kept
+    }
+  }
+  puts "port buffers kept: $kept"
+}
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS BY CLOCK GATE
