@@ -368,7 +368,9 @@ check-release-inputs:
 	@echo "sources of releases 1.2 and 1.3 unchanged since $(RELEASE_1_3)"
 
 release-checksums:
-	python3 scripts/release_checksums.py --build $(BUILD) --table tools/release_checksums.tsv
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/release_checksums.py --build $(BUILD) --table tools/release_checksums.tsv \
+	  --report $(BUILD)/reports/release_checksums.tsv
 
 # The source checks of CI on the patched copy
 eco-ci: eco-source

@@ -41,6 +41,7 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--write", action="store_true", help="write the table from the build instead of comparing")
     parser.add_argument("--source", default="", help="what built the layouts, for the table's first line when written")
+    parser.add_argument("--report", help="also write the build's rows here when comparing")
     args = parser.parse_args()
     rows = rows_of(args.build)
     lines = ["\t".join(row) for row in rows]
@@ -51,6 +52,9 @@ def main():
             table.write("\n".join(lines) + "\n")
         print("wrote %d rows to %s" % (len(lines), args.table))
         return
+    if args.report:
+        with open(args.report, "w") as report:
+            report.write("\n".join(lines) + "\n")
     if not os.path.isfile(args.table):
         sys.exit("FAIL missing table %s" % args.table)
     expected = [line for line in open(args.table).read().split("\n") if line and not line.startswith("#")]
