@@ -14,6 +14,12 @@ each given with the failing case of a design that gets it wrong. The tests
 named in the E and G rows are in release 1.3's bench, which is release
 1.2's bench with the ECO's test patch applied.
 
+The speed grade of release 1.4 was reviewed from the requirements, the
+plan, the project and the request for the grade, working each failing case
+through the project (rows F1 to F5). Rows L6 and L7 are hazards of
+laying out the same function at 1.1 GHz, met in the grade's layout (run
+20, runs record 20).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -299,3 +305,87 @@ named in the E and G rows are in release 1.3's bench, which is release
        and the new registers of each enable net hang on a buffer of their
        own.
      - fanout and slew checks of the ECO configuration (run 18)
+   * - F1
+     - The locked bench runs ``cfg_clk`` at four periods of the first clock
+       in the design description, and the power check runs the workload
+       at the SDC's period within 1% and allows no clock faster than its
+       SDC. A grade timed at 909 ps with ``cfg_clk`` left at 4.0 ns fails
+       the power check either way: a design description at 0.909 ns runs
+       ``cfg_clk`` at 3.636 ns, faster than the SDC, and one left at
+       1.0 ns runs ``clk`` 10% off the SDC's period.
+     - major
+     - The grade's clocks are ``clk`` at 0.909 ns and ``cfg_clk`` at
+       3.636 ns (275 MHz), in its design description and in its
+       functional SDC alike. The SoC's 250 MHz is slower, so the
+       constraint covers it.
+     - power and bench checks of the grade's sign-off
+   * - F2
+     - The releases' synthesis margin of 520 ps, kept at 909 ps, holds the
+       compute stages where they were while A0, which the fixed input
+       budget sets, loses the 91 ps of the shorter period. The compute
+       stages then end about 91 ps above A0, a spread of about 178 ps.
+     - major
+     - The margin follows the period: the ``clk`` period less the 400 ps
+       west input budget and 80 ps, 429 ps at 909 ps.
+     - stage table on the grade's placed and routed layouts (run 20)
+   * - F3
+     - The flow places the pins after global placement, so the grade's new
+       netlist moves them and the sign-off's comparison of frozen pins
+       fails. Copying them from release 1.2's final DEF at build time fails
+       in CI, which builds no final DEF.
+     - major
+     - A pin assignment written once from release 1.2's final DEF
+       (``make pin-assignment``) is committed as
+       ``flow/pin_assignment.tsv``. The grade fixes every pin from it and
+       skips the pin placement steps.
+     - frozen ports, pins, pin order and outline in the grade's sign-off;
+       the grade's placement and floorplan check in CI, which read the
+       committed assignment
+   * - F4
+     - Turning off the flow's joint input switching term (row L6) in the
+       shared stage scripts changes the hold repair of release 1.3's ECO,
+       which placed 49 of its 68 hold buffers on that reading, so the
+       release layout no longer comes out as recorded.
+     - major
+     - The term is turned off by stage hooks that test for the grade.
+       Releases 1.2 and 1.3 keep their reading.
+     - ``make release-checksums``
+   * - F5
+     - Checksums of the release layouts alone miss the shift SDC, the
+       sign-off configurations and the design description, all of which
+       the releases' sign-off reads. A ``--record`` run of the whole
+       sign-off also rewrites the releases' committed rows of figures.
+     - major
+     - ``make check-release-inputs`` compares the RTL, bench, ECO, design
+       description and both released sign-off configurations with release
+       1.3's commit 039f4c8 (it fails against dd4c427, which lacks the
+       ECO). ``make release-checksums`` compares the final DEF, netlist and
+       hand-off SDC of each mode of both releases, and release 1.2's
+       synthesized netlist, with a committed table (a one-byte change
+       fails). ``make signoff`` records the grade's figures alone.
+     - record checks of releases 1.2 and 1.3 in the release runs
+   * - L6
+     - The layout tool timed the inputs of a gate that carry one signal as
+       switching together, and only while the scan enable is held at 0.
+       On the full adder chains this sped early edges by up to 20 ps an
+       arc at FF, so release 1.2's final functional hold read +1.1 ps in
+       the flow and +10.1 ps in the sign-off. The scan-free timing of
+       every hold repair has no such term and read +10.5 ps. A session
+       with the FF corner alone reads the same, so loading both corners is
+       not the cause.
+     - major
+     - The grade's stage hooks turn the term off from the clock tree stage
+       on, so its repairs and reports no longer take it. Releases 1.2
+       and 1.3 keep their reading (row F4).
+     - runs record 20, section Flow and sign-off
+   * - L7
+     - A delay cell's SS delay is about 2.7 times its FF delay, against
+       about 2 for a buffer, so at 1.1 GHz hold padding with delay cells
+       costs setup. In round 1 of the grade, A0's input paths carried
+       145 ps of delay cells at SS for 54 ps at FF, which held A0 at
+       228.9 ps against A15 at 341.1 ps (spread 112.2 ps).
+     - major
+     - The grade's hold repairs use plain buffers alone. The spread came
+       to 89.6 ps on the release layout (round 4), with 3,989 hold buffers
+       against release 1.2's 2,165.
+     - stage table of run 20

@@ -390,3 +390,45 @@ corner (run 18); they were not compared with release 1.2's views. Software tells
 the version field of ``ID`` (0x01 or 0x02) and reads 0xBA and 0xBB only
 from version 0x02. Its power at TT on the workload is 46.21 mW against
 46.20 mW, an estimate as before.
+
+Release 1.4, speed grade
+------------------------
+
+Release 1.4 is release 1.3's function laid out anew for ``clk`` at 1.1 GHz
+(909 ps at SS, 0.63 V, 100 C). It fits the same SoC slot as releases 1.2
+and 1.3: the same die, ports, pins and pin order as release 1.2, which its
+sign-off compares with release 1.2's final layout, so the SoC's top level
+takes it in release 1.2's place unchanged. Function and register map are
+release 1.3's, with version 0x02 in ``ID`` and the reject counts at 0xBA
+and 0xBB (the interface specification, section Builds). The cells, the
+clock trees and the clock arrivals inside the slot are new, so the SoC
+times the grade with its own views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Releases 1.2 and 1.3
+     - Release 1.4
+   * - ``clk``
+     - 1.0 ns (1.0 GHz)
+     - 0.909 ns (1.1 GHz)
+   * - ``cfg_clk``
+     - 4.0 ns (250 MHz)
+     - 3.636 ns (275 MHz)
+
+The grade's ``cfg_clk`` is constrained at 275 MHz, four ``clk`` periods,
+which is how the bench runs it. That is stricter than the SoC's 250 MHz,
+and running ``cfg_clk`` at 250 MHz in the SoC is covered by it, since the
+clock is slower. The register port budgets stay 1.8 ns in and out, which
+leaves 1.836 ns inside the block at 275 MHz; at 250 MHz the SoC's side
+keeps at least its 1.8 ns. The other port budgets, the resets, the
+16-cycle latency and scan shift at 10 ns are as for release 1.2. The port
+registers lie within 5% of the period of the mean arrival (45.5 ps),
+which the sign-off checks.
+
+``make fast-views`` builds the grade's views into ``build/fast/views``,
+the same set as release 1.2's: GDS, LEF, SS, TT and FF Liberty, netlist,
+SPEF, SDC per mode, stage table, clock arrivals per corner and pin list.
+The grade's figures come from its release build (run 21) and are given in
+the README and in runs record 20.

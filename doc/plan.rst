@@ -181,9 +181,9 @@ How the compute stages are cut:
 - The divider is non-restoring, one step per stage. The sign of each
   partial remainder is the quotient bit that restoring division gives.
 - Synthesis spends spare time on area, so it holds a 520 ps margin on the
-  data inputs of the stage registers. A 600 ps margin was tried on both
-  cuts and left the post-tree spread wider (234.6 ps on the second cut's
-  first round); it is not used.
+  data inputs of the stage registers at 1.0 GHz (derived under Speed grade
+  below). A 600 ps margin was tried on both cuts and left the post-tree
+  spread wider (234.6 ps on the second cut's first round); it is not used.
 - Placement and routing still scatter stages of equal logic: the seven
   divider steps, one 17-bit add or subtract each, ended 90 ps apart in
   the routed second re-cut (A14 286.9, A10 376.5 ps). After routing, the
@@ -455,6 +455,98 @@ commit 694c537 (run 14). The outline above did not move.
      - 29,447 um2 (56%)
      - 30,950 um2 (59%)
      - 30,051 um2 (57%)
+
+Speed grade
+-----------
+
+Release 1.4 builds release 1.3's function (the RTL and bench with the gate
+counter ECO's patches) for ``clk`` at 909 ps (1.1 GHz) at SS, in release
+1.2's slot. ``make fast-TARGET`` runs any stage of the flow for it in
+``build/fast``. The bench runs ``cfg_clk`` at four ``clk`` periods and the
+power check allows no clock faster than its SDC, so the grade's
+``cfg_clk`` is 3.636 ns. Its functional SDC is written by
+``scripts/grade_sdc.py`` from the 1.0 GHz one, with only the two clock
+periods changed, and CI compares the two (``make check-grade-sdc``).
+Shift mode keeps the releases' constraints. Every other target keeps its
+figure.
+
+Synthesis margin. A0 has no logic in front of its registers, so its slack
+is about the ``clk`` period less the fixed 400 ps west input budget and
+80 ps more, and it falls with the period. The compute stages A4 to A16 are
+synthesized with that as their margin, the period less 480 ps: 520 ps at
+1.0 GHz and 429 ps at 909 ps. The releases' 520 ps would have held the
+compute stages about 91 ps above A0. A trial at 384 ps (run 20, round 2)
+widened the routed spread to 246.7 ps, with the compute stages higher (A16
+at 403.6 ps) and A0 at 156.9 ps, so the derived margin is kept.
+
+Pins. The flow places pins after global placement, so a new netlist moves
+them. The grade must keep release 1.2's pins, so it takes each as fixed
+from ``flow/pin_assignment.tsv`` (port, direction, edge, layer and box in
+database units) and skips the pin placement steps. ``make
+pin-assignment`` wrote the file once from release 1.2's final DEF, and it
+is committed because CI builds no final DEF. The sign-off compares ports,
+pins, pin order and outline with release 1.2's final DEF.
+
+Floorplan. Macros, channels and bands are release 1.2's. Release 1.3's
+routed layout, timed at 909 ps with the flow's extraction, failed setup at
+735 endpoints at SS, in no class that the floorplan sets. Nearly all were
+in the render projection and the accumulator, synthesized for 1.0 GHz,
+which the grade synthesizes again at the new period. No association stage
+failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing class at 909 ps
+     - Endpoints
+     - Worst slack (ps)
+   * - render projection
+     - 403
+     - -50.9
+   * - accumulator
+     - 321
+     - -64.1
+   * - register file
+     - 7
+     - -32.8
+   * - index lane, SRAM read to write
+     - 3
+     - -11.8
+   * - render issue
+     - 1
+     - -5.1
+
+Threshold mix. Synthesis leaves SLVT cells out. The layout's timing
+repairs, which swap thresholds, may use them, and so may the trim stage,
+whose twins go from RVT to LVT and then from LVT to SLVT (delay cells
+excepted). The 35% SLVT limit is checked on the final layout by the own
+threshold check (``make fast-check-vt``). The release layout (run 20,
+round 4) has 3,096 SLVT cells of 64,185 logic cells (4.8%). The releases load no SLVT
+library, which meets the limit by construction.
+
+Hold cells. The releases' hold repair may use the kit's delay cells
+(Clocks and resets above); the grade's uses plain buffers alone. A delay
+cell's SS delay is about 2.7 times its FF delay, against about 2 for a
+buffer, so for the same hold at FF it takes more of the setup slack at SS.
+In round 1 of run 20, A0's input paths carried 145 ps of delay cells at SS
+for 54 ps at FF, which held A0 at 228.9 ps against A15 at 341.1 ps (spread
+112.2 ps). With buffers the spread was 96.6 ps in round 3 and 89.6 ps in
+round 4, and the hold buffers rose to 3,989 against release 1.2's 2,165.
+
+Flow timing. The layout tool times the inputs of a gate that carry one
+signal as switching together (a multi-input switching term), and only
+while the scan enable is held at 0. On the full adder chains this speeds
+early edges by up to 20 ps an arc at FF, so release 1.2's final functional
+hold reads +1.1 ps in the flow against +10.1 ps in the sign-off (design
+review, rows L3 and L6). The grade's stage hooks turn the term off from
+the clock tree stage on. The releases keep their reading, because the ECO
+placed 49 of its 68 hold buffers on it and its layout must come out as
+recorded. Two known differences from the sign-off remain. SS setup reads
+about 5.5 ps lower in the flow, whose extraction gives more capacitance
+than the sign-off's. Output port paths read 8 to 21 ps pessimistic in the
+flow, which counts an output delay's reference pin from its early arrival
+with a reconvergence credit where the sign-off timer takes the late
+arrival.
 
 Power
 -----
