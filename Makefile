@@ -32,7 +32,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export SYNTH_DIR RTL_FILES
 
-.PHONY: all synth floorplan place place-check cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-pictures eco-checks eco-ci fast-design layout-checks grade-sdc check-grade-sdc pin-assignment check-release-inputs release-checksums signoff signoff-release signoff-eco signoff-fast clean FORCE
+.PHONY: all synth floorplan place place-check cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold failing-classes leakage check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-pictures eco-checks eco-ci fast-design layout-checks grade-sdc check-grade-sdc pin-assignment check-release-inputs release-checksums signoff signoff-release signoff-eco signoff-fast clean FORCE
 all: final
 
 # STAMPS
@@ -187,6 +187,16 @@ stage-table-route: $(PNR_DIR)/5_route.odb
 
 stage-table-trim: $(PNR_DIR)/5_trim.odb
 	LAYOUT=$(PNR_DIR)/5_trim.def SPEF=$(PNR_DIR)/5_trim.spef TABLE=$(BUILD)/reports/stage_slack_trim.txt $(OPENROAD) scripts/stage_slack.tcl || [ $$? -eq 3 ]
+
+# Setup endpoints at SS under SLACK_MAX ps (0) classed by unit and kind, and the leakage at TT by
+# threshold class with the SLVT cells by unit, on the final layout
+failing-classes: $(PNR_DIR)/7_final.odb
+	$(OPENROAD) scripts/failing_classes.tcl > /dev/null
+	cat $(BUILD)/reports/failing_classes.txt
+
+leakage: $(PNR_DIR)/7_final.odb
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/leakage_by_vt.py --def $(PNR_DIR)/7_final.def | tee $(BUILD)/reports/leakage_by_vt.txt
 
 check-views: $(PNR_DIR)/7_final.odb
 	$(OPENROAD) scripts/check_views.tcl

@@ -180,6 +180,23 @@ names the commit its netlist and scripts came from.
      - incremental, none reported
      - 0
      - as run 18
+   * - 20, 1.1 GHz grade, rounds 1 to 4
+     - c16145b to 46a5b17, working tree, in ``build/fast``
+     - final views; round 4 whole sign-off
+     - +11.4, +15.5, +1.5, +2.9 (flow); round 4 +8.2 (sign-off)
+     - +2.5 and +8.2 (flow, joint input term on), +9.9, +9.8 (flow);
+       round 4 +9.4 at FF (sign-off)
+     - 0 (round 4)
+     - 0 (round 4)
+     - 10,823 (round 4)
+   * - 21, release 1.4
+     - 5de3268, clean build of all three layouts
+     - whole sign-off of all three, release runs
+     - +2.9 (flow), +8.2 (sign-off), grade
+     - +9.8 (flow), +9.4 at FF (sign-off), grade
+     - 0
+     - 0
+     - 10,823 (grade)
 
 Records
 -------
@@ -206,5 +223,9 @@ Records
 - ``r17_release_1_3.rst``: runs 17 to 19, the gate reject counters as an
   ECO on release 1.2's routed database, the trials, the whole sign-off
   of both configurations and its repeat on a replaced machine.
+- ``r20_speed_grade.rst``: runs 20 and 21, release 1.3's function at
+  1.1 GHz in release 1.2's slot, the failing classes at 909 ps, the four
+  rounds, the flow's timing against the sign-off's and the whole sign-off
+  of the three layouts.
 - ``signoff.csv``: figures of the last run made with ``--record``, written
   by the sign-off command.

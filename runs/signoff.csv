@@ -17,6 +17,24 @@ saluzzo_icp,setup_slack_ns,0.032266
 saluzzo_icp,synth_cells,53559
 saluzzo_icp,timed_endpoints,59827
 saluzzo_icp,wire_length_um,465564
+saluzzo_icp_fast,assoc_tile_excess_cycles,13
+saluzzo_icp_fast,bench_assoc_cycles,32781
+saluzzo_icp_fast,bench_assoc_interval,4
+saluzzo_icp_fast,bench_pair_latency,16
+saluzzo_icp_fast,bench_render_cycles,1051
+saluzzo_icp_fast,cell_area_um2,10594.6
+saluzzo_icp_fast,core_area_um2,52656
+saluzzo_icp_fast,die_area_um2,54669.6
+saluzzo_icp_fast,excepted_endpoints,310
+saluzzo_icp_fast,exceptions,16
+saluzzo_icp_fast,hold_slack_ns,0.009426
+saluzzo_icp_fast,max_delays_ns,1
+saluzzo_icp_fast,period_ns,0.909
+saluzzo_icp_fast,power_mw,48.8062
+saluzzo_icp_fast,setup_slack_ns,0.008167
+saluzzo_icp_fast,synth_cells,54720
+saluzzo_icp_fast,timed_endpoints,60063
+saluzzo_icp_fast,wire_length_um,508259
 saluzzo_icp_gate_counters,assoc_tile_excess_cycles,13
 saluzzo_icp_gate_counters,bench_assoc_cycles,32781
 saluzzo_icp_gate_counters,bench_assoc_interval,4
