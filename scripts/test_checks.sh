@@ -133,6 +133,13 @@ echo "changed" >> "$bad_sums/gate_counters/pnr/7_final.v"
 expect_failure release_checksums "release_1_3 gate_counters/pnr/7_final.v differs" \
   python3 scripts/release_checksums.py --build "$bad_sums" --table "$bad_sums/table.tsv"
 
+# The grade's constraints with clk left at 900 ps, against those its generator writes
+bad_grade="$build/reports/check_cases/grade_sdc"
+mkdir -p "$bad_grade"
+sed 's/^create_clock -name clk -period 909 /create_clock -name clk -period 900 /' constraints/saluzzo_icp_fast.func.sdc > "$bad_grade/fast.func.sdc"
+expect_failure grade_sdc "^+create_clock -name clk -period 909" \
+  sh -c "python3 scripts/grade_sdc.py constraints/saluzzo_icp.func.sdc 909 3636 | diff -u $bad_grade/fast.func.sdc -"
+
 # Release 1.3's commit against an older one, whose sources lack the ECO
 expect_failure release_inputs "eco/gate_counters/rtl.patch" \
   make --no-print-directory check-release-inputs RELEASE_1_3=dd4c427
