@@ -371,6 +371,20 @@ SLVT 4.8%, hold into the SRAM pins at FF 18.1 ps (write data), 34.7 ps
 (address) and 33.8 ps (enables), the views within 1.5 ps of the routed
 design, reset and scan simulations passed, 3,989 hold buffers.
 
+The release runs followed on the same build, at the release commit
+7d32014 (the record of run 21, with ``runs/signoff.csv``), the three side
+by side with five cores each, in about 55 minutes.
+
+::
+
+    SIGNOFF PASS saluzzo_icp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS saluzzo_icp_gate_counters: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS saluzzo_icp_fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Each record check compared 20 of 20 figures, the releases' with their
+committed rows and the grade's with the row that run 21 wrote. Each
+mutant draw took mutant 21's class and set it aside by rule.
+
 What failed or was not checked
 ------------------------------
 
@@ -388,6 +402,11 @@ What failed or was not checked
   period on ASAP7 (45.5 ps at 909 ps); the project has no port skew check
   of its own.
 - The flow's final stage does not time TT or the shift mode.
+- The grade's final netlist against the patched RTL (the sign-off's rtl
+  check) rests on random cycles for 722 of 45,301 compare points in the
+  accumulator's scaled operands, which the solver left undecided, as
+  release 1.3's does for 701. Equivalence with the grade's synthesis is
+  proved at every point.
 - The leakage by threshold class is summed from the Liberty of each cell,
   state-independent, not from the sign-off's power run (1.090 mW of
   leakage in all for the grade against 1.057 mW for release 1.3, SRAMs
