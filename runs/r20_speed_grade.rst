@@ -58,11 +58,11 @@ These are the units that synthesis built to just meet 1.0 GHz. The first
 lever was therefore synthesis at the grade's period, with the rest of the
 flow unchanged.
 
-Run 20: three rounds
---------------------
+Run 20: four rounds
+-------------------
 
-Each round ran the whole flow at eight threads from the committed scripts
-of its time, with release 1.2's pins fixed from ``flow/pin_assignment.tsv``
+Each round ran the whole flow at eight threads from the working tree of
+its time (rounds 1 to 3 before the commits that hold their changes), with release 1.2's pins fixed from ``flow/pin_assignment.tsv``
 (written once from release 1.2's final DEF by
 ``scripts/pin_assignment.py``) and SLVT cells allowed to the layout's
 repairs. Figures are the flow's own, at SS with its extraction.
@@ -72,10 +72,11 @@ Round 1 synthesized at 909 ps with the stage margin taken from the period
 53,791, estimated 2 ps short of 909 ps. Every failing class of the
 baseline closed in the layout; the flow's final setup read +20.4 ps.
 What failed was the stage balance, at 135.8 ps: A0 lay at 209.1 ps and
-A15 at 344.9 ps. The trim stage lifts a low stage with its LVT twins,
-and A0's paths had no RVT cell left. With SLVT twins after LVT in the
-trim (delay cells keep theirs), the spread came to 112.2 ps, with A0 at
-228.9 ps and A15 at 341.1 ps.
+A15 at 344.9 ps. The trim's stage repair and LVT twins lifted A0 to
+264.4 ps, but its hold repair and incremental route took A0 back to
+178.6 ps, and the second pass of twins reached only 206.6 ps. With SLVT
+twins after LVT in the trim (delay cells keep theirs), the spread came to
+112.2 ps, with A0 at 228.9 ps and A15 at 341.1 ps.
 
 A0 has no logic: its worst path at SS ran from the ``pixel_vertex[28]``
 port through four delay cells of the hold repair to the register.
@@ -171,9 +172,9 @@ dropped, which gave releases 1.2 and 1.3 byte for byte. The spread came to
 89.6 ps, with A0 at 255.2 ps and A15 at 340.5 ps, setup +2.9 ps and hold
 +9.8 ps by the flow. Round 4's layout is the release's.
 
-The hold buffers rose by 1,824 against release 1.2's 2,165: buffers give
-less delay per cell than the delay cells, and the setup repairs at 909 ps
-made more short paths. No target bounds them.
+The hold buffers rose by 1,824 against release 1.2's 2,165. Part of the
+rise is that a buffer gives less delay than a delay cell; the rest was not
+split by cause. No target bounds them.
 
 SLVT and leakage
 ----------------
