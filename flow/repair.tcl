@@ -5,15 +5,7 @@
 # them, so that it follows a change there: the clock uncertainty of a kind
 # (setup or hold), which the constraints give once for all clocks.
 proc constraint_uncertainty {kind} {
-  global sdc_func
-  set handle [open $sdc_func]
-  set text [read $handle]
-  close $handle
-  set found [regexp -all -inline -line "^\\s*set_clock_uncertainty\\s+-$kind\\s+(\[0-9.\]+)\\s" $text]
-  if {[llength $found] != 2} {
-    error "$sdc_func gives set_clock_uncertainty -$kind [expr {[llength $found] / 2}] times, not once"
-  }
-  return [lindex $found 1]
+  return [sdc_number "^\\s*set_clock_uncertainty\\s+-$kind\\s+(\[0-9.\]+)\\s"]
 }
 
 # SETTINGS FOR ONE BLOCK

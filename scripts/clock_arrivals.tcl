@@ -47,10 +47,4 @@ foreach clock {clk cfg_clk} {
 }
 lappend lines "ps; netlist $netlist, parasitics $spef, constraints $sdc_func"
 
-file mkdir [file dirname $table]
-set out [open $table w]
-foreach line $lines {
-  puts $out $line
-  puts $line
-}
-close $out
+write_table $table $lines

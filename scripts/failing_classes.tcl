@@ -1,39 +1,15 @@
 source flow/settings.tcl
 
 # Setup endpoints at SS under SLACK_MAX (0 ps), classed by the unit and kind of their worst path's
-# start and end, on the routed netlist with SPEF or on a DEF (LAYOUT) with placement parasitics
+# start and end, on the routed netlist with its SPEF
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$pnr_dir/7_final.v"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$pnr_dir/7_final.spef"}]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : $sdc_func}]
-set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : ""}]
 set table [expr {[info exists ::env(TABLE)] ? $::env(TABLE) : "$report_dir/failing_classes.txt"}]
 set limit [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0.0}]
-set inputs [expr {$layout eq "" ? [list $netlist $spef $sdc] : [list $layout $sdc]}]
-foreach input $inputs {
-  if {![file exists $input]} {
-    puts "FAIL missing input $input"
-    exit 1
-  }
-}
-
-load_views ss
-if {$layout eq ""} {
-  read_verilog $netlist
-  link_design $design
-  set ::clock_tree_built 1
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-  read_spef $spef
-  set source "netlist $netlist, parasitics $spef"
-} else {
-  read_def $layout
-  set ::clock_tree_built 1
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-  set_layer_parasitics
-  estimate_parasitics -placement
-  set source "layout $layout, placement parasitics"
-}
+source scripts/final_timing.tcl
+require_inputs [list $netlist $spef $sdc]
+load_final_timing ss $netlist $sdc $spef
 
 # The unit is the first part of the instance path; a register of an association stage adds aK.
 proc pin_class {pin} {
@@ -72,11 +48,5 @@ foreach class [lsort -command {apply {{a b} { upvar count count; expr {[dict get
   lappend lines [format "%-72s %6d %9.1f %11.1f" $class [dict get $count $class] [dict get $worst $class] [dict get $total $class]]
 }
 lappend lines [format "%-72s %6d" "endpoints with setup slack below $limit ps" $all]
-lappend lines "ps at ss; $source, constraints $sdc"
-file mkdir [file dirname $table]
-set out [open $table w]
-foreach line $lines {
-  puts $out $line
-  puts $line
-}
-close $out
+lappend lines "ps at ss; netlist $netlist, parasitics $spef, constraints $sdc"
+write_table $table $lines

@@ -24,3 +24,14 @@ proc load_final_timing {corner netlist sdc spef} {
     read_spef $spef
   }
 }
+
+# A report's lines go to its table and to the log alike
+proc write_table {path lines} {
+  file mkdir [file dirname $path]
+  set out [open $path w]
+  foreach line $lines {
+    puts $out $line
+    puts $line
+  }
+  close $out
+}

@@ -83,11 +83,5 @@ if {$status} {
   lappend lines "FAIL hold into an SRAM pin under $min_slack ps"
 }
 
-file mkdir [file dirname $table]
-set out [open $table w]
-foreach line $lines {
-  puts $out $line
-  puts $line
-}
-close $out
+write_table $table $lines
 exit $status
