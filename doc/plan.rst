@@ -548,6 +548,158 @@ flow, which counts an output delay's reference pin from its early arrival
 with a reconvergence credit where the sign-off timer takes the late
 arrival.
 
+Spare cells
+-----------
+
+Release 1.5 is the grade laid out again with spare cells spread through
+its logic, so that a fix found after the base layers are made can be
+wired by changing metal and via layers only. The spares serve no
+function. Their inputs are tied, their outputs are open, and the flow's
+spare step adds them after placement (``SPARES=1``, ``make
+spares-TARGET``, in ``build/spares``). The plan below is in
+``flow/spare_plan.tsv``, which the spare step and the spare check both
+read.
+
+Budget. Release 1.4's routed layout has 10,594.6 um2 of standard cells
+(64,185 cells, taps and fill left out). 2% of it is 211.9 um2. One
+cluster holds 16 spares and 3 tie cells in 2.479 um2, so the budget gives
+85 clusters of 1,615 cells in 210.7 um2. The step adds a cluster wherever
+a register is still out of reach after the 85 are placed, so the count in
+a layout can be a little higher. The standard-cell rows clear of the
+SRAMs and their halos hold about 33,200 um2, so the spares raise their
+mean fill from about 31% to 31.7%. Within the 5 um tile that holds a
+cluster they add about 10 points of density.
+
+Mix. Release 1.3's ECO is the one measured change of this design. It
+added 428 gates, 58 registers and 2 clock gates (runs record 17), about
+seven gates to a register. A metal fix is far smaller, typically a few
+gates on the next-state or enable logic of a few registers, a buffer to
+repair a new wire, and now and then a new register. Each cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Threshold
+     - Use in a fix
+   * - ``SDFHx1`` (the flow's scan flop)
+     - 2
+     - RVT
+     - a new register, which can join a scan chain
+   * - ``ICGx1``
+     - 1
+     - RVT
+     - a clock gate for new registers
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - LVT
+     - next-state and enable terms
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - LVT
+     - multiplexers and set/clear terms
+   * - ``XOR2x2``
+     - 1
+     - LVT
+     - a comparison or a polarity (with an inverter, XNOR)
+   * - ``INVx2``, ``BUFx4``
+     - 2 each
+     - LVT
+     - a polarity, or a repeater on a new wire
+   * - ``TIELOx1``
+     - 3
+     - RVT
+     - ties for the cluster's 36 spare inputs, at most 12 each
+
+Flops and clock gates are RVT like the design's own, so a new register
+has the clock-to-output and hold of its neighbours. A metal fix cannot
+change a cell's threshold, so the logic and buffers are LVT, for the
+speed that a repaired path needs at 909 ps. No spare is SLVT, which keeps
+the 35% limit untouched.
+
+Reach. A fix wires a spare gate into a register's cone, so the path
+gains a wire out to the cluster and one back. At SS a X1 driver loads
+about 6.5 ps/fF (``NAND2x1``, RVT) and the LVT spare 5.1 ps/fF, and a
+signal wire carries 0.173 fF and 0.032 kOhm per um, so a detour of
+distance d adds about (6.5 + 5.1) x 0.173 x d + 0.0056 x d^2 ps, that is
+2.0 ps/um plus the wire's own delay. We allow a repaired path 5% of the
+909 ps period for it (45 ps), which gives a reach of 20 um (42 ps).
+Every register must lie within 20 um (Manhattan) of a cluster holding a
+spare flop and a clock gate on its own clock.
+
+Clusters. The step places the 85 clusters by Lloyd's iterations on the
+register clock pins, seeded along a serpentine through 20 um bands, so
+clusters are denser where registers are dense. Each clock takes a share
+in proportion to its registers, at least one (``cfg_clk`` has 85
+registers and one cluster). A centre then moves to the nearest register
+outside the crowded tiles, so it lies in a standard-cell row clear of
+the SRAMs and their halos. The crowded tiles are the 10% of 5.13 um tiles
+(nine gcells square) with the highest M2 to M7 demand in release 1.4's
+global route, written once into ``flow/crowded_gcells.tsv`` by
+``scripts/route_guides.tcl`` and ``scripts/track_usage.py``. Where a
+register is still beyond reach, a cluster is added at the register
+farthest out, until none is.
+
+Connections. Every spare input but the clock (data, scan input, scan
+enable, clock gate enable, gate inputs) is tied low through a tie cell of
+its cluster, at most 12 pins to a tie. Every spare output is left open.
+The spare flops and clock gates are clocked, not tied. A fix then needs
+no change to the tree, and a new register gets a clock pin already on
+the tree beside its neighbours. Tied clock pins would cost no clock
+power, but every fix with a new register would tap a leaf net of the
+routed tree and move its skew, and the spares would be unclocked
+registers in the placement check and the sign-off's timing.
+
+The tree is built without them. As sinks of the tree builder (run 22,
+rounds 1 to 4) the 282 spare clock pins changed the whole tree, so A0's
+registers came about 20 ps earlier against the mean clock arrival that
+the port budgets count from and A15 about 25 ps later than in the same
+flow without spares, and the stage spread opened to 130 ps. The tree
+stage therefore takes the spare clock pins off before the tree is built.
+Afterwards each cluster gets a ``BUFx2`` of its own beside it, driving
+its three clock pins, whose input joins the ungated branch of its clock
+whose arrival plus the buffer's (25 ps) lies nearest the median arrival
+of that clock's registers, each um of new wire counting 1 ps, as the
+SRAM clock pins do. The buffer's net is the cluster's own leaf. The
+price is clock power: 94 small buffers and the spare clock pins, about
+3 fF of pins and short wire per cluster (1.6 uW at 1.1 GHz and 0.7 V),
+and the tap wires, some long where a cluster stands among gated
+registers alone. The runs record measures the whole.
+
+Keeping them. The spare step follows the stitch by clock gate and the
+placement's own legalization, so the stitch takes no spare. The spares
+start on their cluster centres, the legalizer moves them to the nearest
+free sites (the other cells are already legal), and they are then fixed
+and made dont_touch, with their tie nets, since the repairs size, remove
+and rebuild cells put in by hand. A dont_touch flop or clock gate stops
+the tree builder, which is one more reason for taking their clock pins
+off while it runs. A guard step after the tree fails the build if any
+spare was sized, moved, removed or left touchable, or if a spare clock
+pin is not on its cluster's buffer. The floorplan and scan check exempts
+only the flops of the spare list whose data, scan input and scan enable
+are tied and whose output is open. Any other flop off the chains fails
+it.
+
+Flow changes of release 1.5. The spare build and the same flow without
+spares (``SPARES=0``, ``make nospares-TARGET``, measured against in the
+runs record) share three changes to the trim stage, which the releases
+do not take:
+
+- Hold recovery. The tree and route stages pad hold with a 10 ps margin
+  on estimated wires and clocks, and their repairs also pad ends that
+  already meet hold, so on release 1.4's routed layout 3,080 of its 3,989
+  hold buffers sat on paths with over 30 ps of hold slack at FF. After
+  the trim's own hold repair, each group of hold buffers that drive one
+  another and feed timing ends alone gives up buffers, largest delay
+  first, while its least hold slack stays at 10 ps or more. Groups in
+  front of logic are left, because two of them can share a path and
+  spend its slack twice (round 3 of run 22 ended at -17.6 ps that way).
+- Trim rounds. The stage repair and threshold twins run again, up to
+  three rounds, while the spread stays over the trim window (80 ps).
+- Twins taken back by path. Where the twins on the extracted wires cost
+  hold, only the twins on the failing hold paths go back, not all.
+
 Power
 -----
 
