@@ -32,7 +32,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export SYNTH_DIR RTL_FILES
 
-.PHONY: all synth floorplan place place-check cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold failing-classes leakage check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-pictures eco-checks eco-ci fast-design layout-checks grade-sdc check-grade-sdc pin-assignment check-release-inputs release-checksums signoff signoff-release signoff-eco signoff-fast clean FORCE
+.PHONY: all synth floorplan place place-check place-check-case check-spares check-spares-place crowded-gcells cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold failing-classes leakage check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-pictures eco-checks eco-ci fast-design layout-checks grade-sdc check-grade-sdc pin-assignment check-release-inputs release-checksums signoff signoff-release signoff-eco signoff-fast signoff-spares clean FORCE
 all: final
 
 # STAMPS
@@ -50,6 +50,21 @@ INPUTS_route = $(PNR_DIR)/4_cts.odb flow/route.tcl flow/repair.tcl $(SETTINGS) $
 INPUTS_trim = $(PNR_DIR)/5_route.odb flow/trim.tcl flow/incremental.tcl flow/repair.tcl flow/stage_trim.tcl flow/stage_procs.tcl $(SETTINGS) $(STAGE_HOOKS)
 INPUTS_eco = $(PNR_DIR)/5_trim.odb flow/eco.tcl flow/incremental.tcl flow/repair.tcl flow/stage_procs.tcl $(SETTINGS) $(STAGE_HOOKS)
 INPUTS_final = $(PNR_DIR)/6_eco.odb flow/final.tcl $(wildcard flow/stream_gds.*) $(SETTINGS) $(STAGE_HOOKS)
+
+# SPARE CELLS
+# SPARES=1 adds the spare step after placement and its guard after the tree, and SPARES=0 builds the
+# same flow without them. Both take hold buffers back in the trim stage. The switch and its files
+# join the stamps of these builds alone.
+SPARES ?=
+export SPARES
+ifneq ($(SPARES),)
+STAMP_EXTRA += SPARES=$(SPARES)
+INPUTS_trim += flow/hold_recovery.tcl
+endif
+ifeq ($(SPARES),1)
+INPUTS_place += flow/spares.tcl flow/spare_plan.tsv flow/crowded_gcells.tsv
+INPUTS_cts += flow/spare_clocks.tcl flow/spare_guard.tcl
+endif
 
 $(STAMP_DIR)/%.stamp: FORCE
 	@sh flow/stamp.sh $@ $(INPUTS_$*)
@@ -85,13 +100,24 @@ $(PNR_DIR)/3_place.odb: $(STAMP_DIR)/place.stamp
 	@mkdir -p $(LOG_DIR)
 	$(call pnr,$(LOG_DIR)/3_place.log,flow/place.tcl) > /dev/null
 	@cat $(BUILD)/reports/place_summary.txt
+	$(if $(filter 1,$(SPARES)),$(call pnr,$(LOG_DIR)/3_spares.log,flow/spares.tcl) > /dev/null || (tail -20 $(LOG_DIR)/3_spares.log; rm -f $@; exit 1))
 
 place-check: $(PNR_DIR)/3_place.odb
 	$(call pnr_strict,$(LOG_DIR)/3_place_check.log,flow/check_place.tcl) > /dev/null || (tail -20 $(LOG_DIR)/3_place_check.log; exit 1)
 
+# The placement check's bad case: a copy of the placed layout with REGISTER's clock pin left open
+CASE_BUILD = $(BUILD)/reports/check_cases/unclocked
+place-check-case: $(PNR_DIR)/3_place.odb
+	rm -rf $(CASE_BUILD)
+	mkdir -p $(CASE_BUILD)/logs
+	CASE_BUILD=$(CASE_BUILD) $(call pnr,$(CASE_BUILD)/logs/unclock.log,scripts/unclock_register.tcl) > /dev/null
+	BUILD=$(CASE_BUILD) $(call pnr_strict,$(CASE_BUILD)/logs/3_place_check.log,flow/check_place.tcl) > /dev/null || \
+	  (tail -20 $(CASE_BUILD)/logs/3_place_check.log; exit 1)
+
 cts: $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/4_cts.odb: $(STAMP_DIR)/cts.stamp
 	$(call pnr,$(LOG_DIR)/4_cts.log,flow/cts.tcl) > /dev/null
+	$(if $(filter 1,$(SPARES)),$(call pnr,$(LOG_DIR)/4_spare_guard.log,flow/spare_guard.tcl) > /dev/null || (tail -20 $(LOG_DIR)/4_spare_guard.log; rm -f $@; exit 1))
 
 route: $(PNR_DIR)/5_route.odb
 $(PNR_DIR)/5_route.odb: $(STAMP_DIR)/route.stamp
@@ -117,6 +143,7 @@ views: final
 	for corner in ss tt ff; do CORNER=$$corner $(OPENROAD) scripts/clock_arrivals.tcl > /dev/null || exit 1; done
 	cat $(BUILD)/views/$(DESIGN)_clock_arrivals_*.txt
 	python3 scripts/pin_table.py --def $(PNR_DIR)/7_final.def > $(BUILD)/views/$(DESIGN)_pins.txt
+	$(if $(filter 1,$(SPARES)),python3 scripts/spare_view.py --def $(PNR_DIR)/7_final.def --list $(BUILD)/reports/spare_cells.tsv > $(BUILD)/views/$(DESIGN)_spares.tsv)
 
 # The layout picture and the routing picture, copied to doc/ for the README
 PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -125,8 +152,11 @@ draw_layout = $(PYTHON) scripts/draw_layout.py --def $(1) $(LEFS) --top $(DESIGN
 
 LAYOUT_PICTURE ?= doc/layout.png
 ROUTING_PICTURE ?= doc/layout_routing.png
+# The spare build's picture marks its spare cells
+SPARE_MARKS = $(if $(filter 1,$(SPARES)),--highlight $(BUILD)/reports/spare_names.txt --highlight-label "spare cells")
 pictures: $(PNR_DIR)/7_final.odb
-	$(call draw_layout,$(PNR_DIR)/7_final.def,$(BUILD)/views/$(DESIGN)_layout.png)
+	$(if $(filter 1,$(SPARES)),tail -n +2 $(BUILD)/reports/spare_cells.tsv | cut -f1 > $(BUILD)/reports/spare_names.txt)
+	$(call draw_layout,$(PNR_DIR)/7_final.def,$(BUILD)/views/$(DESIGN)_layout.png,$(SPARE_MARKS))
 	cp $(BUILD)/views/$(DESIGN)_layout.png $(LAYOUT_PICTURE)
 	cp $(BUILD)/views/$(DESIGN).png $(ROUTING_PICTURE)
 
@@ -148,10 +178,12 @@ ci:
 	$(MAKE) -j2 -k place-check lec early check-floorplan
 	$(MAKE) fast-place
 	$(MAKE) -j2 -k fast-place-check fast-lec fast-early fast-check-floorplan
+	$(MAKE) spares-place
+	$(MAKE) -j2 -k spares-place-check spares-lec spares-early spares-check-floorplan spares-check-spares-place
 
 # The floorplan and scan check reads the placed design and the flow's settings
 check-floorplan: $(PNR_DIR)/3_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+	$(if $(filter 1,$(SPARES)),SPARE_LIST=$(BUILD)/reports/spare_cells.tsv) $(OPENROAD) scripts/check_floorplan.tcl
 
 # OWN CHECKS
 # Targets that the sign-off command does not measure: outline, threshold mix, fanout, stage balance,
@@ -205,9 +237,10 @@ check-cases:
 	sh scripts/test_checks.sh
 
 # Hold buffers by the stage and mode that inserted them, and those left in the layout
-hold-buffers: $(PNR_DIR)/7_final.odb
+hold-buffers: $(PNR_DIR)/7_final.odb scan-hops
 	@mkdir -p $(BUILD)/reports
-	python3 scripts/hold_buffers.py $(LOG_DIR) $(PNR_DIR)/7_final.def | tee $(BUILD)/reports/hold_buffers.txt
+	python3 scripts/hold_buffers.py $(LOG_DIR) $(PNR_DIR)/7_final.def > $(BUILD)/reports/hold_buffers.txt; \
+	  status=$$?; cat $(BUILD)/reports/hold_buffers.txt; exit $$status
 
 # Chain hops by clock tree class with their hold buffers, and the clk insertion by clock gate group,
 # on the final layout at FF and SS (one corner a session)
@@ -233,7 +266,7 @@ sim-cases:
 	! $(SCAN_SIM) $(SIM_DIR)/case_scan tests/cases/scan_tiny.v tests/cases/scan_tiny_chains.tsv
 	! $(SCAN_SIM) $(SIM_DIR)/case_short tests/cases/scan_tiny.v tests/cases/scan_tiny_short.tsv
 
-LAYOUT_CHECKS = check-floorplan check-outline check-fanout check-vt stage-slack check-views reset-sim scan-sim hold-buffers scan-hops sram-hold
+LAYOUT_CHECKS = check-floorplan check-outline check-fanout check-vt stage-slack check-views reset-sim scan-sim hold-buffers scan-hops sram-hold $(if $(filter 1,$(SPARES)),check-spares)
 own-checks: $(LAYOUT_CHECKS) check-cases sim-cases
 
 # ECO: GATE REJECT COUNTERS
@@ -321,10 +354,10 @@ eco-checks:
 	$(RESET_SIM) $(ECO_DIR)/sim/reset_synth 1 $(ECO_SYNTH) || status=1; \
 	$(RESET_SIM) $(ECO_DIR)/sim/reset_final 1 $(ECO_PNR)/7_final.v || status=1; \
 	$(SCAN_SIM) $(ECO_DIR)/sim/scan_final $(ECO_PNR)/7_final.v $(ECO_DIR)/reports/scan_chains.tsv || status=1; \
-	python3 scripts/hold_buffers.py $(LOG_DIR) $(ECO_PNR)/7_final.def --eco eco_$(ECO)=$(ECO_DIR)/logs/6_eco.log > $(ECO_DIR)/reports/hold_buffers.txt || status=1; \
-	cat $(ECO_DIR)/reports/hold_buffers.txt; \
 	for corner in ff ss; do BUILD=$(ECO_DIR) CORNER=$$corner LAYOUT=$(ECO_PNR)/7_final.def SPEF=$(ECO_PNR)/7_final.spef $(OPENROAD) scripts/scan_hops.tcl > /dev/null || status=1; done; \
 	cat $(ECO_DIR)/reports/scan_hops_ff.txt $(ECO_DIR)/reports/scan_hops_ss.txt; \
+	python3 scripts/hold_buffers.py $(LOG_DIR) $(ECO_PNR)/7_final.def --eco eco_$(ECO)=$(ECO_DIR)/logs/6_eco.log > $(ECO_DIR)/reports/hold_buffers.txt || status=1; \
+	cat $(ECO_DIR)/reports/hold_buffers.txt; \
 	BUILD=$(ECO_DIR) $(OPENROAD) scripts/sram_hold.tcl || status=1; \
 	exit $$status
 
@@ -356,6 +389,39 @@ fast-%: $(FAST_DIR)/design.json
 
 layout-checks: $(LAYOUT_CHECKS)
 
+# SPARE CELLS 1.1 GHZ
+# The grade's flow with the spare step, in a build folder of its own (make spares-place, spares-views)
+SPARES_NAME = spares
+SPARES_DIR = $(BUILD)/$(SPARES_NAME)
+SPARES_CONFIG = signoff/$(DESIGN)_$(SPARES_NAME).toml
+SPARES_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARES_DIR) GRADE=$(FAST) SPARES=1 SIGNOFF_CONFIG=$(SPARES_CONFIG) \
+  RTL_FILES="$(ECO_RTL_FILES)" LAYOUT_PICTURE=doc/layout_$(SPARES_NAME).png ROUTING_PICTURE=doc/layout_$(SPARES_NAME)_routing.png
+
+spares-%: $(FAST_DIR)/design.json
+	$(SPARES_MAKE) $*
+
+# The same flow with the spare step off, against which the spares are measured
+nospares-%: $(FAST_DIR)/design.json
+	$(MAKE) --no-print-directory BUILD=$(BUILD)/nospares GRADE=$(FAST) SPARES=0 SIGNOFF_CONFIG=$(FAST_CONFIG) \
+	  RTL_FILES="$(ECO_RTL_FILES)" $*
+
+# The tiles that release 1.4's global route found most crowded, which spare clusters avoid, written
+# once from the grade's tree-stage database
+crowded-gcells: $(FAST_DIR)/pnr/4_cts.odb
+	@mkdir -p $(FAST_DIR)/reports
+	BUILD=$(FAST_DIR) GRADE=$(FAST) GUIDES=$(FAST_DIR)/reports/route_guides.txt \
+	  $(call pnr,$(FAST_DIR)/logs/route_guides.log,scripts/route_guides.tcl) > /dev/null
+	python3 scripts/track_usage.py --guides $(FAST_DIR)/reports/route_guides.txt --die 0,0,260.928,209.52 --crowded 0.10 \
+	  --source "release 1.4's global route (run 21's build, tree-stage database, scripts/route_guides.tcl)" > flow/crowded_gcells.tsv
+
+# The spare check on the placed design and on the final layout
+SPARE_CHECK = python3 scripts/check_spares.py --plan flow/spare_plan.tsv --list $(BUILD)/reports/spare_cells.tsv $(LEFS)
+check-spares-place: $(PNR_DIR)/3_place.odb
+	$(SPARE_CHECK) --def $(PNR_DIR)/3_place.def --report $(BUILD)/reports/spare_check_place.txt
+
+check-spares: $(PNR_DIR)/7_final.odb
+	$(SPARE_CHECK) --def $(PNR_DIR)/7_final.def --report $(BUILD)/reports/spare_check.txt
+
 # The grade's constraints are written from the functional ones, and CI compares the two
 grade-sdc:
 	python3 scripts/grade_sdc.py constraints/$(DESIGN).func.sdc $(FAST_CLK_PS) $(FAST_CFG_CLK_PS) > $(FAST_SDC)
@@ -386,18 +452,20 @@ release-checksums:
 eco-ci: eco-source
 	signoff run $(ECO_CONFIG) --only $(CI_CHECKS)
 
-# The whole sign-off of releases 1.2 and 1.3 and of the grade: every stage to the final views of the
-# three layouts, the release sources and checksums, the sign-off command on each configuration, and
-# the own checks on each layout. Each sign-off runs beside another layout's own checks. Every step
-# runs even when one before it failed, and the target fails if any did. Only the grade's figures are
-# recorded; the releases are judged against their committed rows.
-signoff: views eco-views fast-views
+# The whole sign-off of releases 1.2 and 1.3, of the grade and of the grade with spare cells: every
+# stage to the final views of the four layouts, the release sources and checksums, the sign-off
+# command on each configuration, and the own checks on each layout. Each sign-off runs beside
+# another layout's own checks. Every step runs even when one before it failed, and the target fails
+# if any did. Only the spare build's figures are recorded; the releases are judged against their
+# committed rows.
+signoff: views eco-views fast-views spares-views
 	status=0; \
 	$(MAKE) check-release-inputs || status=1; \
 	$(MAKE) release-checksums || status=1; \
 	$(MAKE) -k -j2 signoff-release eco-checks || status=1; \
 	$(MAKE) -k -j2 signoff-eco own-checks || status=1; \
-	$(MAKE) -k -j2 signoff-fast fast-layout-checks || status=1; \
+	$(MAKE) -k -j2 signoff-fast spares-layout-checks || status=1; \
+	$(MAKE) -k -j2 signoff-spares fast-layout-checks || status=1; \
 	exit $$status
 
 RELEASE_SIGNOFF_ARGS = $(filter-out --record,$(SIGNOFF_ARGS))
@@ -408,7 +476,10 @@ signoff-eco:
 	signoff run $(ECO_CONFIG) $(RELEASE_SIGNOFF_ARGS)
 
 signoff-fast:
-	signoff run $(FAST_CONFIG) $(SIGNOFF_ARGS)
+	signoff run $(FAST_CONFIG) $(RELEASE_SIGNOFF_ARGS)
+
+signoff-spares:
+	signoff run $(SPARES_CONFIG) $(SIGNOFF_ARGS)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/logs $(BUILD)/stamps $(BUILD)/reports $(BUILD)/lec $(ECO_DIR) $(FAST_DIR)
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/logs $(BUILD)/stamps $(BUILD)/reports $(BUILD)/lec $(ECO_DIR) $(FAST_DIR) $(SPARES_DIR) $(BUILD)/nospares

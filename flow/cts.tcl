@@ -173,6 +173,11 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $macro_clock_pins]"
 
+if {$spares eq "1"} {
+  source flow/spare_clocks.tcl
+  set spare_clusters [detach_spare_clocks $block]
+}
+
 # CLOCK TREE
 # The skew bound also keeps the registers at the ports near the mean
 # arrival that the port budgets count from.
@@ -290,6 +295,9 @@ foreach entry $macro_clock_pins {
   incr sram_index
   puts [format "SRAM clock %s on its own buffer from %s, %.1f um away, branch arrival %.1f ps, aim %.1f ps" \
     [[$iterm getInst] getName] [$best getName] $best_microns $best_arrival $sram_target]
+}
+if {$spares eq "1"} {
+  attach_spare_clocks $block $spare_clusters
 }
 connect_supplies
 detailed_placement

@@ -108,7 +108,12 @@ global_route -start_incremental
 if {$stage_trim} {
   set trim_clocks $stage_clock_delays
   set trim_repair 1
-  source flow/stage_trim.tcl
+  for {set trim_round 1} {$trim_round <= $trim_rounds} {incr trim_round} {
+    source flow/stage_trim.tcl
+    if {$highest - $lowest <= $trim_window} {
+      break
+    }
+  }
 }
 
 # Each repair runs only where its own check fails, because hold repair
@@ -135,6 +140,9 @@ if {$hold_after_trim < 0} {
   }
 } else {
   puts [format "REPAIR SKIPPED stage=%s mode=scan-free kind=hold worst_hold_slack=%.1f" $stage_name $hold_after_trim]
+}
+if {$stage_trim && $hold_recovery} {
+  source flow/hold_recovery.tcl
 }
 
 # Only new and resized cells move: the cells that stood before are locked
@@ -244,8 +252,45 @@ if {$stage_trim} {
   set trim_window 90
   source flow/stage_trim.tcl
 }
+proc hold_after_twins {} {
+  return [with_scan_enable_free { with_sram_hold_margin { worst_slack -min } }]
+}
+
+# The twins on the worst hold path go back, again while hold fails and the path holds twins
+proc take_back_path_twins {} {
+  set swapped [dict create]
+  foreach entry $::trim_swapped {
+    dict set swapped [lindex $entry 0] [lindex $entry 1]
+  }
+  set taken 0
+  while {[hold_after_twins] < 0} {
+    sta::redirect_string_begin
+    with_scan_enable_free { with_sram_hold_margin { report_checks -path_delay min -format json -group_path_count 1 } }
+    set text [sta::redirect_string_end]
+    set on_path 0
+    foreach {match instance} [regexp -all -inline {"instance": "([^"]+)"} $text] {
+      if {[dict exists $swapped $instance]} {
+        replace_cell [get_cells $instance] [lindex [get_lib_cells */[dict get $swapped $instance]] 0]
+        dict unset swapped $instance
+        incr on_path
+      }
+    }
+    if {$on_path == 0} {
+      break
+    }
+    incr taken $on_path
+  }
+  set ::trim_swapped [lmap {instance original} $swapped { list $instance $original }]
+  return $taken
+}
+
 if {$trim_edits > 0} {
-  set hold_after_twins [with_scan_enable_free { with_sram_hold_margin { worst_slack -min } }]
+  set hold_after_twins [hold_after_twins]
+  if {$hold_after_twins < 0 && $twin_takeback eq "path"} {
+    set taken [take_back_path_twins]
+    set hold_after_twins [hold_after_twins]
+    puts [format "stage trim: %d twins on failing hold paths taken back, hold now %.1f ps" $taken $hold_after_twins]
+  }
   if {$hold_after_twins < 0} {
     puts [format "stage trim: hold %.1f ps after the twins, all %d taken back" $hold_after_twins [llength $::trim_swapped]]
     foreach entry [lreverse $::trim_swapped] {

@@ -79,6 +79,26 @@ optimize_mirroring
 check_placement -verbose
 run_hook place_end
 
+# The placement's repair may put another buffer behind a port, and a net kept by the port buffer's
+# name alone is then left free: in round 6 of run 22 the tree stage's setup repair joined a clock
+# gate enable to pixel_valid's net behind rebuffer464. The spare flow keeps every net between a port
+# and a lone buffer.
+if {$spares ne ""} {
+  set kept 0
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+      continue
+    }
+    set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]
+    if {[llength $cells] == 1 && [string match BUF* [get_property [get_lib_cells -of_objects $cells] name]]} {
+      set_dont_touch $net
+      incr kept
+    }
+  }
+  puts "port nets kept behind lone buffers: $kept"
+}
+
 # REPORTS
 estimate_parasitics -placement
 file mkdir $report_dir

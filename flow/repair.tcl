@@ -85,7 +85,7 @@ proc with_hold_delay_cells {body} {
 # LABELLED REPAIRS
 # Every repair step is written to the log between a begin and an end line
 # that name its stage, mode (functional, or scan-free with the scan enable
-# free) and kind (electrical, setup, hold). The end line gives the hold
+# free) and kind (electrical, setup, hold, or recovery of hold buffers). The end line gives the hold
 # buffers that the step added (cells named holdN, counted in the database),
 # split by where each ends: on a scan input or scan enable (scan shift) or
 # elsewhere (functional). The hold buffer count of a build reads these lines
@@ -132,7 +132,7 @@ proc hold_cell_is_shift {inst} {
 }
 
 proc labelled_repair {stage mode kind body} {
-  if {$mode ni {functional scan-free} || $kind ni {electrical setup hold}} {
+  if {$mode ni {functional scan-free} || $kind ni {electrical setup hold recovery}} {
     error "repair label with mode '$mode' and kind '$kind'"
   }
   set before [hold_cells]

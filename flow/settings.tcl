@@ -14,6 +14,18 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
 if {$grade ni {"" fast}} { error "unknown speed grade '$grade'" }
 
+# SPARE CELLS
+# SPARES=1 builds the grade with spare cells and SPARES=0 the same flow without the spare step. Both
+# take hold buffers back on the routed database where the ends behind them keep their margin, repeat
+# the stage trim while the spread stays over its window (three rounds at most), and take back only
+# the threshold twins on paths that then miss hold. The releases keep one round and take back all.
+set spares [expr {[info exists ::env(SPARES)] ? $::env(SPARES) : ""}]
+if {$spares ni {"" 0 1}} { error "SPARES is '$spares', not 0, 1 or empty" }
+if {$spares ne "" && $grade ne "fast"} { error "the spare flow builds the 1.1 GHz grade alone" }
+set hold_recovery [expr {$spares ne ""}]
+set trim_rounds [expr {$spares ne "" ? 3 : 1}]
+set twin_takeback [expr {$spares ne "" ? "path" : "all"}]
+
 set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef]

@@ -479,20 +479,61 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
   }
 }
 
+# Spare flops stay off the chains. Only a flop of the spare list whose data, scan input and scan
+# enable are tied and whose output is open is exempt.
+proc tied_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getBTerms]] > 0} {
+    return 0
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc open_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return 0
+  }
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}]
+}
+
+set spare_list [dict create]
+if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+  if {![file exists $::env(SPARE_LIST)]} {
+    fail "missing spare list $::env(SPARE_LIST)"
+  } else {
+    set handle [open $::env(SPARE_LIST)]
+    foreach line [lrange [split [string trim [read $handle]] "\n"] 1 end] {
+      dict set spare_list [lindex [split $line "\t"] 0] 1
+    }
+    close $handle
+  }
+}
+
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
     continue
   }
-  if {[$inst findITerm SI] eq "NULL"} {
+  if {[dict exists $spare_list [$inst getName]] && ![dict exists $chained [$inst getName]]
+      && [tied_pin $inst D] && [tied_pin $inst SI] && [tied_pin $inst SE] && [open_pin $inst QN]} {
+    incr spare_flops
+  } elseif {[$inst findITerm SI] eq "NULL"} {
     incr plain_flops
   } elseif {![dict exists $chained [$inst getName]]} {
     incr scan_flops
   }
 }
-note "flops off the chains: $scan_flops scan flops, $plain_flops without scan"
+note "flops off the chains: $scan_flops scan flops, $plain_flops without scan, $spare_flops listed spares with tied inputs and open outputs"
 if {$scan_flops > 0 || $plain_flops > 0} {
   fail "$scan_flops scan flops are on no chain and $plain_flops flops have no scan input"
 }

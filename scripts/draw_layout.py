@@ -33,6 +33,7 @@ def parse_arguments():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--highlight", help="file whose lines start with the names of cells to mark, as an ECO's")
+    parser.add_argument("--highlight-label", default=HIGHLIGHT[0], help="legend of the marked cells")
     return parser.parse_args()
 
 
@@ -89,13 +90,15 @@ def draw(arguments):
     canvas = picture.create_cell(arguments.top)
     layers = {}
     marked = set()
+    highlight = (arguments.highlight_label, HIGHLIGHT[1])
     if arguments.highlight:
         with open(arguments.highlight) as handle:
             marked = {line.split()[0].replace("\\", "") for line in handle if line.strip()}
         if not marked:
             sys.exit(f"draw_layout: {arguments.highlight} names no cell")
     for number, (name, color) in enumerate([MACRO, OTHER] + [(name, color) for name, _, color in UNITS[1:]]
-                                           + [CLOCK_NETS, (UNITS[0][0], UNITS[0][2]), HIGHLIGHT]):
+                                           + [CLOCK_NETS, (UNITS[0][0], UNITS[0][2]),
+                                              highlight]):
         layers[name] = (picture.layer(number + 1, 0), color)
     outline_layer = picture.layer(100, 0)
     text_layer = picture.layer(101, 0)
@@ -116,7 +119,7 @@ def draw(arguments):
         if master.startswith("fakeram"):
             group = MACRO[0]
         elif name.replace("\\", "") in marked:
-            group = HIGHLIGHT[0]
+            group = highlight[0]
             box = box.enlarged(200, 200)
         else:
             group = next((unit for unit, pattern, _ in UNITS if pattern.match(name)), OTHER[0])
@@ -140,14 +143,14 @@ def draw(arguments):
                 wires += 1
     if wires == 0:
         sys.exit("draw_layout: no wire of a clock net found")
-    if marked and counts.get(HIGHLIGHT[0], 0) != len(marked):
-        sys.exit(f"draw_layout: {counts.get(HIGHLIGHT[0], 0)} of the {len(marked)} marked cells found")
+    if marked and counts.get(highlight[0], 0) != len(marked):
+        sys.exit(f"draw_layout: {counts.get(highlight[0], 0)} of the {len(marked)} marked cells found")
 
     # LEGEND
     # Swatches and names in two rows below the die, in layout units
     entries = [(name, color) for name, _, color in UNITS[1:]] + [OTHER, MACRO, (UNITS[0][0], UNITS[0][2]), CLOCK_NETS]
     if marked:
-        entries.append(HIGHLIGHT)
+        entries.append(highlight)
     swatch = die.width() // 80
     step = die.width() // 5
     for position, (name, color) in enumerate(entries):

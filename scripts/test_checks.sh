@@ -119,19 +119,34 @@ else
   failed=1
 fi
 
-# A rebuild whose release 1.3 netlist differs by one byte from the table's
+# Rebuilds whose release 1.3 netlist, release 1.4 final DEF or release 1.5 spare list differs by
+# one byte from the table's
 bad_sums="$build/reports/check_cases/release_checksums"
-rm -rf "$bad_sums"
-mkdir -p "$bad_sums/stamps" "$bad_sums/synth" "$bad_sums/pnr" "$bad_sums/views" "$bad_sums/gate_counters/pnr" "$bad_sums/gate_counters/views"
-for stamp in synth final eco_final; do echo "THREADS=8 case" > "$bad_sums/stamps/$stamp.stamp"; done
-for file in synth/saluzzo_icp.v pnr/7_final.def pnr/7_final.v views/saluzzo_icp.func.sdc views/saluzzo_icp.shift.sdc \
-  gate_counters/pnr/7_final.def gate_counters/pnr/7_final.v gate_counters/views/saluzzo_icp.func.sdc gate_counters/views/saluzzo_icp.shift.sdc; do
-  echo "$file" > "$bad_sums/$file"
+release_files="synth/saluzzo_icp.v pnr/7_final.def pnr/7_final.v views/saluzzo_icp.func.sdc views/saluzzo_icp.shift.sdc
+  gate_counters/pnr/7_final.def gate_counters/pnr/7_final.v gate_counters/views/saluzzo_icp.func.sdc gate_counters/views/saluzzo_icp.shift.sdc
+  fast/synth/saluzzo_icp.v fast/pnr/7_final.def fast/pnr/7_final.v fast/views/saluzzo_icp.func.sdc fast/views/saluzzo_icp.shift.sdc
+  spares/synth/saluzzo_icp.v spares/pnr/7_final.def spares/pnr/7_final.v spares/views/saluzzo_icp.func.sdc
+  spares/views/saluzzo_icp.shift.sdc spares/views/saluzzo_icp_spares.tsv"
+for changed in gate_counters/pnr/7_final.v fast/pnr/7_final.def spares/views/saluzzo_icp_spares.tsv; do
+  rm -rf "$bad_sums"
+  for stamp in stamps/synth stamps/final stamps/eco_final fast/stamps/synth fast/stamps/final spares/stamps/synth spares/stamps/final; do
+    mkdir -p "$bad_sums/$(dirname $stamp)"
+    echo "THREADS=8 case" > "$bad_sums/$stamp.stamp"
+  done
+  for file in $release_files; do
+    mkdir -p "$bad_sums/$(dirname $file)"
+    echo "$file" > "$bad_sums/$file"
+  done
+  python3 scripts/release_checksums.py --build "$bad_sums" --table "$bad_sums/table.tsv" --write --source "a check case" > /dev/null
+  echo "changed" >> "$bad_sums/$changed"
+  case $changed in
+    gate_counters/*) release=release_1_3 ;;
+    fast/*) release=release_1_4 ;;
+    *) release=release_1_5 ;;
+  esac
+  expect_failure "release_checksums_$release" "$release $changed differs" \
+    python3 scripts/release_checksums.py --build "$bad_sums" --table "$bad_sums/table.tsv"
 done
-python3 scripts/release_checksums.py --build "$bad_sums" --table "$bad_sums/table.tsv" --write --source "a check case" > /dev/null
-echo "changed" >> "$bad_sums/gate_counters/pnr/7_final.v"
-expect_failure release_checksums "release_1_3 gate_counters/pnr/7_final.v differs" \
-  python3 scripts/release_checksums.py --build "$bad_sums" --table "$bad_sums/table.tsv"
 
 # The grade's constraints with clk left at 900 ps, against those its generator writes
 bad_grade="$build/reports/check_cases/grade_sdc"
@@ -143,5 +158,116 @@ expect_failure grade_sdc "^+create_clock -name clk -period 909" \
 # Release 1.3's commit against an older one, whose sources lack the ECO
 expect_failure release_inputs "eco/gate_counters/rtl.patch" \
   make --no-print-directory check-release-inputs RELEASE_1_3=dd4c427
+
+# Hold buffer split: a hold buffer into the scan input of a flop that no chain holds, and the same
+# buffer with its output left open
+bad_split="$build/reports/check_cases/hold_split"
+rm -rf "$bad_split"
+mkdir -p "$bad_split/logs" "$bad_split/pnr" "$bad_split/reports"
+cp "$eco_logs/4_cts.log" "$eco_logs/5_route.log" "$eco_logs/5_trim.log" "$eco_logs/6_eco.log" "$bad_split/logs/"
+{
+  echo "VERSION 5.8 ;"
+  echo "DIVIDERCHAR \"/\" ;"
+  echo "BUSBITCHARS \"[]\" ;"
+  echo "DESIGN saluzzo_icp ;"
+  echo "UNITS DISTANCE MICRONS 1000 ;"
+  echo "DIEAREA ( 0 0 ) ( 10000 10000 ) ;"
+  echo "COMPONENTS 3 ;"
+  echo "    - a0 SDFHx1_ASAP7_75t_R + PLACED ( 1080 1080 ) N ;"
+  echo "    - b0 SDFHx1_ASAP7_75t_R + PLACED ( 3024 1080 ) N ;"
+  echo "    - hold1 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 5076 1080 ) N ;"
+  echo "END COMPONENTS"
+  echo "PINS 4 ;"
+  for port in clk d dft_scan_en "dft_scan_in[0]"; do
+    echo "    - $port + NET $port + DIRECTION INPUT + USE SIGNAL ;"
+  done
+  echo "END PINS"
+  echo "NETS 6 ;"
+  echo "    - clk ( PIN clk ) ( a0 CLK ) ( b0 CLK ) + USE CLOCK ;"
+  echo "    - d ( PIN d ) ( a0 D ) ( b0 D ) + USE SIGNAL ;"
+  echo "    - dft_scan_en ( PIN dft_scan_en ) ( a0 SE ) ( b0 SE ) + USE SIGNAL ;"
+  echo "    - dft_scan_in[0] ( PIN dft_scan_in[0] ) ( a0 SI ) + USE SIGNAL ;"
+  echo "    - q0 ( a0 QN ) ( hold1 A ) + USE SIGNAL ;"
+  echo "    - h1 ( hold1 Y ) ( b0 SI ) + USE SIGNAL ;"
+  echo "END NETS"
+  echo "END DESIGN"
+} > "$bad_split/pnr/7_final.def"
+sed 's/( hold1 Y ) ( b0 SI )/( hold1 Y )/' "$bad_split/pnr/7_final.def" > "$bad_split/pnr/open.def"
+echo "set_case_analysis 0 [get_ports dft_scan_en]" > "$bad_split/pnr/7_final_views.sdc"
+printf 'chain\tposition\tclock\tinstance\n0\t0\tclk\ta0\n' > "$bad_split/reports/scan_chains.tsv"
+printf 'chain\tposition\tclass\tlaunch_gate\tcapture_gate\thold_buffers\tother_buffers\tcapture_minus_launch_ps\n0\t0\tfrom scan-in port\t-\troot:clk\t0\t0\t0.0\n' \
+  > "$bad_split/reports/scan_hops_ff.tsv"
+expect_failure hold_split_hop "no hop class for b0/SI" \
+  python3 scripts/hold_buffers.py "$bad_split/logs" "$bad_split/pnr/7_final.def"
+expect_failure hold_split_open "hold buffer hold1 ends open" \
+  python3 scripts/hold_buffers.py "$bad_split/logs" "$bad_split/pnr/open.def" --sdc "$bad_split/pnr/7_final_views.sdc"
+
+# Bad copies of the spare build's placed layout and spare list, made afresh from them on every run.
+# SPARE_DEF and SPARE_LIST can point at another layout. Where either file is missing, every case misses.
+spare_def=${SPARE_DEF:-$build/spares/pnr/3_place.def}
+spare_list=${SPARE_LIST:-$build/spares/reports/spare_cells.tsv}
+bad_spares="$build/reports/check_cases/spares"
+mkdir -p "$bad_spares"
+spare_check="python3 scripts/check_spares.py --plan flow/spare_plan.tsv $lefs --lef ${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/lef/asap7sc7p5t_28_SL_1x_220121a.lef"
+if $spare_check --def "$spare_def" --list "$spare_list" > "$bad_spares/unchanged.log" 2>&1; then
+  echo "ok   spares_unchanged passes on $spare_def"
+else
+  echo "MISS spares_unchanged fails on the layout the cases start from, see $bad_spares/unchanged.log"
+  failed=1
+fi
+
+# expect_failure sets name and message, so the case keeps its own
+spare_case() {
+  case_name=$1
+  case_message=$2
+  shift 2
+  if python3 tests/cases/spare_cases.py "$@" --def "$spare_def" --list "$spare_list" --out "$bad_spares/$case_name" \
+    > "$bad_spares/$case_name.case.log" 2>&1; then
+    expect_failure "spares_$case_name" "$case_message" \
+      $spare_check --def "$bad_spares/$case_name.def" --list "$bad_spares/$case_name.tsv"
+  else
+    echo "MISS spares_$case_name has no bad layout: $(tail -1 "$bad_spares/$case_name.case.log")"
+    failed=1
+  fi
+  rm -f "$bad_spares/$case_name.def"
+}
+
+spare_case tie_off "spare_c00_logic_3 input A is on net .*, not on a tie of cluster 0" tie_off spare_c00_logic_3 --pin A
+spare_case output_load "spare_c00_logic_3 output Y drives net .* with [1-9][0-9]* other pins" output_load spare_c00_logic_3 --pin Y
+spare_case short "cluster 0 holds 0 XOR2x2_ASAP7_75t_L, the plan gives 1" short spare_c00_logic_11
+spare_case far_register "on cfg_clk lies .* beyond the reach of 20 um" far_register cfg_clk
+spare_case shift "spare_c00_logic_3 placed at .*, the list gives" shift spare_c00_logic_3
+spare_case tie_overload "tie net spare_c00_tie_net_[0-9]* carries 13 pins, the limit is 12" tie_overload spare_c00_logic_3 --pin A
+spare_case gated_clock "spare_c00_flop_0 clock pin: net .* is driven by .*/GCLK" gated_clock spare_c00_flop_0
+spare_case halo "spare_c00_logic_3 overlaps .* 2 um halo" halo spare_c00_logic_3
+spare_case unfixed "spare_c00_logic_3 is PLACED, not FIXED" unfixed spare_c00_logic_3
+spare_case garbled "component spare_c00_logic_3 .*: unreadable placement" garbled spare_c00_logic_3
+spare_case resized "spare_c00_logic_3 is a NAND2x2_ASAP7_75t_L, the list gives NAND2x1_ASAP7_75t_L" resized spare_c00_logic_3
+spare_case unlisted "spare_c00_logic_3 is in the layout but not listed" unlisted spare_c00_logic_3
+spare_case wrong_clock "spare_c00_flop_0 clock pin reaches clk, the list gives cfg_clk" wrong_clock spare_c00_flop_0
+
+# The floorplan and scan check on the spare build's placed layout: a spare flop left off the spare
+# list, and a functional flop taken off its chain, must each count as a flop on no chain
+grep -v "^spare_c00_flop_0	" "$spare_list" > "$bad_spares/unlisted_flop.tsv"
+expect_failure floorplan_unlisted_spare "1 scan flops are on no chain" \
+  env DEF="$spare_def" SPARE_LIST="$bad_spares/unlisted_flop.tsv" REPORT="$bad_spares/floorplan_unlisted.txt" \
+  $openroad scripts/check_floorplan.tcl
+python3 - "$spare_def" "$bad_spares/unchained.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+start = text.index("\nNETS ")
+match = re.compile(r"\( (u_assoc_weight\S*\$_DFF_P_) SI \)").search(text, start)
+if not match:
+    sys.exit("no functional scan input to cut")
+open(sys.argv[2], "w").write(text[:match.start()] + text[match.end():])
+PY
+expect_failure floorplan_unchained_flop "scan flops are on no chain" \
+  env DEF="$bad_spares/unchained.def" SPARE_LIST="$spare_list" REPORT="$bad_spares/floorplan_unchained.txt" \
+  $openroad scripts/check_floorplan.tcl
+rm -f "$bad_spares/unchained.def"
+
+# The placement check on the spare build's placed layout with one functional register unclocked
+expect_failure place_check_unclocked "unclocked register" \
+  make --no-print-directory BUILD="$build" spares-place-check-case REGISTER='u_assoc_fetch.a0_valid*'
 
 exit $failed
