@@ -246,11 +246,12 @@ spare_case resized "spare_c00_logic_3 is a NAND2x2_ASAP7_75t_L, the list gives N
 spare_case unlisted "spare_c00_logic_3 is in the layout but not listed" unlisted spare_c00_logic_3
 spare_case wrong_clock "spare_c00_flop_0 clock pin reaches clk, the list gives cfg_clk" wrong_clock spare_c00_flop_0
 
-# The floorplan and scan check on the spare build's placed layout: a spare flop left off the spare
-# list, and a functional flop taken off its chain, must each count as a flop on no chain
+# The floorplan and scan check on the spare build's placed layout, with the grade's settings: a spare
+# flop left off the spare list, and a functional flop taken off its chain, must each count as a flop
+# on no chain
 grep -v "^spare_c00_flop_0	" "$spare_list" > "$bad_spares/unlisted_flop.tsv"
 expect_failure floorplan_unlisted_spare "1 scan flops are on no chain" \
-  env DEF="$spare_def" SPARE_LIST="$bad_spares/unlisted_flop.tsv" REPORT="$bad_spares/floorplan_unlisted.txt" \
+  env GRADE=fast SPARES=1 DEF="$spare_def" SPARE_LIST="$bad_spares/unlisted_flop.tsv" REPORT="$bad_spares/floorplan_unlisted.txt" \
   $openroad scripts/check_floorplan.tcl
 python3 - "$spare_def" "$bad_spares/unchained.def" <<'PY'
 import re, sys
@@ -262,7 +263,7 @@ if not match:
 open(sys.argv[2], "w").write(text[:match.start()] + text[match.end():])
 PY
 expect_failure floorplan_unchained_flop "scan flops are on no chain" \
-  env DEF="$bad_spares/unchained.def" SPARE_LIST="$spare_list" REPORT="$bad_spares/floorplan_unchained.txt" \
+  env GRADE=fast SPARES=1 DEF="$bad_spares/unchained.def" SPARE_LIST="$spare_list" REPORT="$bad_spares/floorplan_unchained.txt" \
   $openroad scripts/check_floorplan.tcl
 rm -f "$bad_spares/unchained.def"
 
