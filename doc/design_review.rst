@@ -20,6 +20,9 @@ through the project (rows F1 to F5). Rows L6 and L7 are hazards of
 laying out the same function at 1.1 GHz, met in the grade's layout (run
 20, runs record 20).
 
+The spare cells of release 1.5 were reviewed in the same way from the
+requirements, the project and the request for them (rows B1 to B5).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -389,3 +392,57 @@ laying out the same function at 1.1 GHz, met in the grade's layout (run
        to 89.6 ps on the release layout (round 4), with 3,989 hold buffers
        against release 1.2's 2,165.
      - stage table of run 20
+   * - B1
+     - The scan stitch takes every scan flop in the block and runs again
+       after the last global placement, so spares made before it join the
+       chains, and spares made after it fail the floorplan check's count
+       of flops on no chain.
+     - major
+     - The spare step follows the stitch by clock gate. The floorplan and
+       scan check exempts only the flops of the spare list whose data,
+       scan input and scan enable are tied and whose output is open.
+     - ``make spares-check-floorplan`` on the placed spare build; check
+       cases ``floorplan_unlisted_spare`` (a spare flop left off the list)
+       and ``floorplan_unchained_flop`` (a functional flop cut from its
+       chain)
+   * - B2
+     - A spare flop on the clock tree breaks a rule that every spare input
+       is tied, and a tied clock pin fails the placement check on
+       unclocked registers.
+     - major
+     - Every spare input but the clock is tied. The spare flops and clock
+       gates are clocked, through a buffer of each cluster's own on the
+       built tree (the plan, section Spare cells).
+     - ``make spares-check-spares-place`` and ``make spares-check-spares``,
+       and their check cases; check case ``place_check_unclocked`` (a
+       functional register's clock pin left open)
+   * - B3
+     - The later metal-only ECO compares its base layers with this layout
+       as a rebuild gives it, and nothing held that rebuild to the
+       release.
+     - major
+     - Release 1.5's rows in the checksum table: synthesized netlist,
+       final DEF with its fill, final netlist, hand-off SDC of each mode
+       and the spare list.
+     - ``make release-checksums``; check cases
+       ``release_checksums_release_1_4`` and
+       ``release_checksums_release_1_5``
+   * - B4
+     - The spares' cost is of the order of placement noise, and the
+       render and hold changes share the layout.
+     - minor
+     - The same flow built with the spare step off (``SPARES=0``, ``make
+       nospares-TARGET``), a switch of its own that the releases do not
+       take.
+     - runs record 22, the table of the spares' cost; release 1.4's
+       checksums in ``make release-checksums``
+   * - B5
+     - ``make hold-buffers`` classed buffers by stage and by scan input,
+       not by input port or SRAM pin, so the rise of the hold buffers
+       could not be split by cause.
+     - minor
+     - Each buffer left in the layout is classed by the endpoint that its
+       chain ends on: scan input or enable by hop class, input port
+       register, SRAM pin, other register.
+     - ``make fast-hold-buffers`` and ``make spares-hold-buffers``; check
+       cases ``hold_split_hop`` and ``hold_split_open``

@@ -53,3 +53,21 @@ saluzzo_icp_gate_counters,setup_slack_ns,0.032265
 saluzzo_icp_gate_counters,synth_cells,53791
 saluzzo_icp_gate_counters,timed_endpoints,60063
 saluzzo_icp_gate_counters,wire_length_um,485780
+saluzzo_icp_spares,assoc_tile_excess_cycles,13
+saluzzo_icp_spares,bench_assoc_cycles,32781
+saluzzo_icp_spares,bench_assoc_interval,4
+saluzzo_icp_spares,bench_pair_latency,16
+saluzzo_icp_spares,bench_render_cycles,1051
+saluzzo_icp_spares,cell_area_um2,10600.7
+saluzzo_icp_spares,core_area_um2,52656
+saluzzo_icp_spares,die_area_um2,54669.6
+saluzzo_icp_spares,excepted_endpoints,310
+saluzzo_icp_spares,exceptions,16
+saluzzo_icp_spares,hold_slack_ns,0.002587
+saluzzo_icp_spares,max_delays_ns,1
+saluzzo_icp_spares,period_ns,0.909
+saluzzo_icp_spares,power_mw,49.6561
+saluzzo_icp_spares,setup_slack_ns,0.039708
+saluzzo_icp_spares,synth_cells,54720
+saluzzo_icp_spares,timed_endpoints,60063
+saluzzo_icp_spares,wire_length_um,505269
