@@ -432,3 +432,112 @@ the same set as release 1.2's: GDS, LEF, SS, TT and FF Liberty, netlist,
 SPEF, SDC per mode, stage table, clock arrivals per corner and pin list.
 The grade's figures come from its release build (run 21) and are given in
 the README and in runs record 20.
+
+Release 1.5, spare cells
+------------------------
+
+Release 1.5 is release 1.4 laid out again with spare cells spread through
+its logic, so that a fix found after the base layers are made can be made
+by changing metal and via layers only. Function, register map (version
+0x02 in ``ID``), die, ports, pins, pin order and clocks are release
+1.4's, and its sign-off compares the slot with release 1.2's final
+layout, so the SoC's top level takes it in release 1.4's place unchanged.
+The cells, the clock tree and the clock arrivals inside the slot are new,
+so the SoC times it with its own views, which ``make spares-views``
+builds into ``build/spares/views``: the same set as release 1.4's, and
+the spare list below.
+
+The spare list
+~~~~~~~~~~~~~~
+
+``saluzzo_icp_spares.tsv`` lists every spare cell of the final layout,
+written by ``scripts/spare_view.py`` from the final DEF and the spare
+step's list, with one row a cell: ``instance``, ``cell``, ``cluster``,
+``clock``, ``x_um``, ``y_um`` (the cell's origin in the block, in um) and
+``orient``. Instances are named ``spare_cNN_CLASS_K`` by cluster.
+
+There are 94 clusters, 92 on ``clk`` and 2 on ``cfg_clk``, each with the
+same 19 cells (1,786 in all, 233.0 um2, 2.2% of the standard-cell area):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells a cluster
+     - Cell
+     - Threshold
+     - For
+   * - 2
+     - ``SDFHx1`` scan flop, the type of the block's own registers
+     - RVT
+     - a new register, which can join a scan chain
+   * - 1
+     - ``ICGx1`` clock gate
+     - RVT
+     - gating a new register
+   * - 2 + 2 + 1 + 1 + 1 + 1 + 1
+     - ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
+       ``OAI22x1``, ``XOR2x2``
+     - LVT
+     - next-state and enable logic of a few registers
+   * - 2 + 2
+     - ``INVx2``, ``BUFx4``
+     - LVT
+     - repairing or driving a new wire
+   * - 3
+     - ``TIELOx1``
+     - RVT
+     - the tie of the cluster's inputs, at most 12 pins each
+
+Every spare input but the clock is tied low through a tie cell of its
+cluster, and every spare output is open. The two spare flops and the
+clock gate of a cluster hang on the clock tree: each cluster has a clock
+buffer of its own, ``clkbuf_spare_cNN``, on its clock's ungated branch,
+driving the net ``clknet_spare_cNN``, so a fix needs no change to the
+tree. Every register of the block lies within 19.5 um (Manhattan) of a
+cluster with a spare flop and a clock gate of its own clock (8.7 um on
+``cfg_clk``), inside the 20 um that the design plan, section Spare cells,
+derives from the wire delay that a repaired path can afford at SS. The
+spares are placed and fixed before the clock tree, and no later step of
+the flow may resize, move or reuse one. On the final layout the spare
+check (``make spares-check-spares``) finds every listed spare with its
+listed cell, fixed, tied and with its output open, cluster by cluster.
+
+What a fix can do with them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Change the next-state or enable logic of a few registers: break the
+  tie of a spare gate's inputs, connect them to the nets of the logic,
+  and connect its output.
+- Add a register: connect a spare flop's data, and its scan input and
+  scan enable to a neighbour on a chain, in place of their ties. Its
+  clock is already on the tree. To gate it, connect the cluster's spare
+  clock gate's ``GCLK`` to the flop's clock pin in place of
+  ``clknet_spare_cNN``, and its enable to the logic.
+- Repair or drive a new wire with the spare buffers and inverters.
+
+A fix of the size of release 1.3's ECO (488 cells) is beyond a metal-only
+change; the spares serve a few gates at a few places. The routed track
+usage around the clusters is about twice the block's mean (runs record
+22), with at least two thirds of the tracks of every spare tile free.
+
+Which release to take
+~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.4 and 1.5 fit the same slot, run at the same clocks, and have
+the same function, so either can be taken. Release 1.5 is the one to take
+where the SoC wants a later fix to be possible by metal and via layers
+alone. It costs 0.9 mW at TT on the workload (49.66 against 48.81 mW,
+0.62 mW of it in the clock) and 6.5 uW of standard-cell leakage (75.5
+against 69.0 uW). Its ``clk`` insertion at SS spans 170.5 to 374.5 ps
+(release 1.4: 248.1 to 373.6 ps), with the surfel bank 0 SRAM the
+earliest and the spare flops the latest clock pins; the clock skew is
+119.9 ps against 59.7 ps. The port skew is 25.7 ps, within the 45.5 ps
+that the port budgets rest on, and both releases meet every target of
+release 1.4 (the README). A later metal-only change is made on release
+1.5's routed database, whose base layers its checksum rows hold.
+
+In release 1.5's release build (run 23) its Liberty views agreed with
+the routed design within 1.5 ps on every port figure and insertion delay
+at SS, TT and FF; at SS the view asks for a ``clk`` period 10.6 ps longer
+than the routed design (887.5 against 876.8 ps), which leaves the SoC
+that margin.

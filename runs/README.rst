@@ -198,6 +198,24 @@ names the commit its netlist and scripts came from.
      - 0
      - 10,823 (grade)
 
+   * - 22, spare cells, rounds 1 to 8
+     - 4ac7b7d to 9bc26b0, working tree, in ``build/spares`` and
+       ``build/nospares``
+     - final views; rounds 6 and 8 whole sign-off
+     - +19.7 to +32.2 (flow); round 8 +39.7 (sign-off)
+     - +6.7 to +10.6 (flow); round 8 +2.6 at FF (sign-off)
+     - 3 tracks on 3 gcell edges, none short (round 8)
+     - 0 (round 8)
+     - 10,601 (round 8, spares included)
+   * - 23, release 1.5
+     - 624d682, clean build of all four layouts
+     - whole sign-off of all four, release runs
+     - +32.2 (flow), +39.7 (sign-off), spare build
+     - +6.7 (flow), +2.6 at FF (sign-off), spare build
+     - 3 tracks on 3 gcell edges, none short (spare build)
+     - 0
+     - 10,601 (spare build)
+
 Records
 -------
 
@@ -227,5 +245,9 @@ Records
   1.1 GHz in release 1.2's slot, the failing classes at 909 ps, the four
   rounds, the flow's timing against the sign-off's and the whole sign-off
   of the three layouts.
+- ``r22_spare_cells.rst``: runs 22 and 23, the spare plan against the
+  layout, the eight rounds, what the spares cost against the same flow
+  without them, the hold buffers by cause, the render placement and the
+  whole sign-off of the four layouts.
 - ``signoff.csv``: figures of the last run made with ``--record``, written
   by the sign-off command.
