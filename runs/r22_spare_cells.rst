@@ -390,6 +390,24 @@ byte for byte as round 8's, and its rows (synthesized netlist, final DEF
 with fill, final netlist, both hand-off SDCs, spare list) were written
 into the checksum table from this build (d72b74b).
 
+``signoff run signoff/NAME.toml --release`` for each configuration, on
+the same build at the release commit 8cfa310, two side by side at a time:
+
+::
+
+    SIGNOFF PASS saluzzo_icp_spares: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS saluzzo_icp_fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS saluzzo_icp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS saluzzo_icp_gate_counters: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The record check passed 20 of 20 in each, and mutant 21's class was set
+aside by rule in each. The rtl check took 1,113 s for the spare build
+with two runs side by side (785 s in the record run). A first set of the
+four release runs, started all side by side, was stopped with the
+session before it ended; the rtl check had already failed in two of them
+(release 1.4 and the spare build), the read of the patched RTL not
+having finished within 15 minutes on the loaded machine.
+
 Not checked
 -----------
 
