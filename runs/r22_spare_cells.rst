@@ -226,7 +226,8 @@ its timing is the flow's. Release 1.4 is run 21's.
      - 1.47%
 
 The spares cost 0.90 mW at TT, 0.62 mW of it in the clock (the plan
-estimated 0.14 mW for pins and wire alone; the flops' own clock power,
+estimated 1.6 uW a cluster for pins and short wire alone, 0.15 mW for 94
+clusters; the flops' own clock power,
 the 94 buffers and the long tap wires make up the rest), and 7.2 uW of
 leakage, 2.9 uW of it in the 1,222 LVT spares and 4.4 uW in 262 more SLVT
 cells that the trim rounds used. The clock skew doubles: the spare flops
