@@ -454,7 +454,9 @@ The spare list
 written by ``scripts/spare_view.py`` from the final DEF and the spare
 step's list, with one row a cell: ``instance``, ``cell``, ``cluster``,
 ``clock``, ``x_um``, ``y_um`` (the cell's origin in the block, in um) and
-``orient``. Instances are named ``spare_cNN_CLASS_K`` by cluster.
+``orient``. Instances are named ``spare_cNN_CLASS_K`` by cluster. The
+clock buffers of the clusters, ``clkbuf_spare_cNN``, belong to the clock
+tree and are not in the list.
 
 There are 94 clusters, 92 on ``clk`` and 2 on ``cfg_clk``, each with the
 same 19 cells (1,786 in all, 233.0 um2, 2.2% of the standard-cell area):
@@ -510,7 +512,8 @@ What a fix can do with them
   and connect its output.
 - Add a register: connect a spare flop's data, and its scan input and
   scan enable to a neighbour on a chain, in place of their ties. Its
-  clock is already on the tree. To gate it, connect the cluster's spare
+  only output is ``QN``, the inverted state, as for the block's own
+  registers. Its clock is already on the tree. To gate it, connect the cluster's spare
   clock gate's ``GCLK`` to the flop's clock pin in place of
   ``clknet_spare_cNN``, and its enable to the logic.
 - Repair or drive a new wire with the spare buffers and inverters.

@@ -227,8 +227,8 @@ its timing is the flow's. Release 1.4 is run 21's.
 
 The spares cost 0.90 mW at TT, 0.62 mW of it in the clock (the plan
 estimated 1.6 uW a cluster for pins and short wire alone, 0.15 mW for 94
-clusters; the flops' own clock power,
-the 94 buffers and the long tap wires make up the rest), and 7.2 uW of
+clusters; the flops' own clock power, the 94 buffers and the long tap
+wires make up the rest), and 7.2 uW of
 leakage, 2.9 uW of it in the 1,222 LVT spares and 4.4 uW in 262 more SLVT
 cells that the trim rounds used. The clock skew doubles: the spare flops
 are the latest clock pins (276 to 284 ps at TT, against 260 ps for the
@@ -414,8 +414,13 @@ Not checked
 
 - The spare-off flow was not signed off as a whole; its timing is the
   flow's.
-- A metal-only fix was not tried on the release layout; that is the next
-  request's.
+- A metal-only fix was not tried on the release layout; it is outside
+  this release.
+- The spare clock buffers are not ``dont_touch``; the guard after the
+  tree checks only that each spare clock pin is on its cluster's net
+  ``clknet_spare_cNN``. The final spare check
+  traces every spare clock pin through its buffer to the clock port, so
+  a removed buffer fails it; a resized one would not be seen.
 - The spare clock buffers aim at the SS median; their arrival against the
   neighbouring registers at FF is not bounded by any check, and the spare
   flops are up to 24 ps later than the latest functional register at TT.
