@@ -32,7 +32,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export SYNTH_DIR RTL_FILES
 
-.PHONY: all synth floorplan place place-check place-check-case check-spares check-spares-place crowded-gcells cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold failing-classes leakage check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-pictures eco-checks eco-ci fast-design layout-checks grade-sdc check-grade-sdc pin-assignment check-release-inputs release-checksums signoff signoff-release signoff-eco signoff-fast signoff-spares clean FORCE
+.PHONY: all synth floorplan place place-check place-check-case check-spares check-spares-place crowded-gcells cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold failing-classes leakage check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-pictures eco-checks eco-ci sat-source fast-design layout-checks grade-sdc check-grade-sdc pin-assignment check-release-inputs release-checksums signoff signoff-release signoff-eco signoff-fast signoff-spares clean FORCE
 all: final
 
 # STAMPS
@@ -421,6 +421,30 @@ check-spares-place: $(PNR_DIR)/3_place.odb
 
 check-spares: $(PNR_DIR)/7_final.odb
 	$(SPARE_CHECK) --def $(PNR_DIR)/7_final.def --report $(BUILD)/reports/spare_check.txt
+
+# RELEASE 1.6: SATURATION FLAG
+# A metal-only ECO on the spare build's routed layout. Its patches apply to a copy of release 1.3's
+# patched sources, and its design description takes the grade's clocks.
+SAT = saturation_flag
+SAT_DIR = $(BUILD)/$(SAT)
+SAT_SRC = $(SAT_DIR)/src
+SAT_PATCHES = eco/$(SAT)/rtl.patch eco/$(SAT)/bench.patch
+SAT_CONFIG = signoff/$(DESIGN)_$(SAT).toml
+SAT_RTL_FILES = $(addprefix $(SAT_SRC)/,$(RTL_FILES))
+
+INPUTS_sat_source = $(ECO_PATCHES) $(SAT_PATCHES) $(RTL_FILES) $(BENCH_FILES) design.json scripts/eco_design.py scripts/grade_design.py
+$(STAMP_DIR)/sat_source.stamp: $(ECO_SRC)/design.json
+
+sat-source: $(SAT_DIR)/design.json
+$(SAT_DIR)/design.json: $(STAMP_DIR)/sat_source.stamp
+	rm -rf $(SAT_SRC)
+	mkdir -p $(SAT_SRC)
+	cp -r rtl tb $(SAT_SRC)/
+	for patch in $(ECO_PATCHES) $(SAT_PATCHES); do patch -p1 -s -d $(SAT_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(SAT_SRC) > $(SAT_SRC)/design.json
+	python3 scripts/grade_design.py $(SAT_SRC)/design.json --clock clk=$(FAST_CLK_PS) --clock cfg_clk=$(FAST_CFG_CLK_PS) \
+	  --sdc $(FAST_SDC) > $@.new
+	mv $@.new $@
 
 # The grade's constraints are written from the functional ones, and CI compares the two
 grade-sdc:
