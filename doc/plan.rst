@@ -700,6 +700,219 @@ do not take:
 - Twins taken back by path. Where the twins on the extracted wires cost
   hold, only the twins on the failing hold paths go back, not all.
 
+Saturation flag fix
+-------------------
+
+Release 1.6 adds the ``SATURATED`` bit of ``RESULT_INLIERS`` and ``ID``
+version 0x03 (Interface specification, Registers) to release 1.5 by a
+metal fix from its spares. Cells, places, fill and the base layers stay
+as they are. This section was written from release 1.5's routed netlist
+and spare list (run 23's build) before the RTL patch and the ECO script,
+which follow it.
+
+Register structure. Only e can clamp (the specification's bounds), and e
+is the fourth term of accumulator lane 6, with b3, b4 and b5. Its lane
+adder and saturation select sit at about (226, 104) um, and cluster 19 is
+3 um away. Two new registers, both spare flops of cluster 19, hold the
+flag:
+
+- The lane flag, set by lane 6's upper clamp when the lane's ring takes a
+  term (the ring's clock gate enable is up), and cleared with the ring
+  (core reset or the lane's clear). Of the lane's four terms only e can
+  reach the bound, so this is the clamp of e. It sees the last update of
+  a tile on the same edge as the ring does.
+- The result flag, loaded from the lane flag by the lane's clear (a copy
+  of the copy pulse, registered beside the ring) and cleared by the core
+  reset only. The copy reaches the result registers on the same edge, so
+  the result flag follows their rules. Its input is a register output of
+  the same cluster, so it has a whole cycle for a 2 um wire.
+
+The RTL patch writes both registers in the accumulator with these terms,
+so that equivalence compares them register by register. The read path
+puts the result flag into bit 16 of word 0xB8 at the first readback
+level, and the version bit 8 of word 0x00 there too.
+
+Existing nets. Each of the following is a net of release 1.5's netlist,
+found by simulating the cones of the lane's ring and of the readback
+registers against the intended functions, so none is rebuilt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Net (driver)
+     - Use
+   * - lane 6 sum above 2^39 - 1
+     - ``u_accumulate._12198_`` (``AND2x4``, 30 ring loads)
+     - tapped by a spare buffer beside its driver
+   * - lane 6 ring clear (core reset or clear)
+     - ``net1837`` (``INVx4``, 21 ring loads)
+     - tapped by a spare buffer beside its driver
+   * - lane 6 ring clock enable
+     - ``u_accumulate._10309_`` (``NAND2x1``, one clock gate)
+     - tapped by a spare buffer of cluster 12
+   * - lane 6 clear, inverted
+     - ``u_accumulate._00007_`` (the clear register's output)
+     - tapped
+   * - core reset
+     - ``net3128`` (a buffer of the reset tree)
+     - tapped
+   * - address bits [5:0] not 0x38
+     - ``u_reg_file._01808_`` (``OR2x2``)
+     - tapped
+   * - address not 0x00
+     - ``u_reg_file._01746_`` (``INVx1``)
+     - tapped
+   * - bit 16 of the first readback level, inverted
+     - ``u_reg_file._04405_`` (``AND5x1``), into ``u_reg_file._08040_``
+     - cut at the inverter's input
+   * - bit 8 of the first readback level, inverted
+     - ``u_reg_file._04735_`` (``AND3x1``), into ``u_reg_file._08370_``
+     - cut at the inverter's input
+
+The old value of both readback bits is 0 at the decoded address, so
+each new bit is the old one ORed with the decode, and with the flag for
+bit 16. The inverters that drive the two readback registers stay, with
+their long wires to the registers, and take the new bits inverted.
+
+Gates. The spare flops have an inverted output only (QN), which the
+mapping uses directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Function
+   * - ``spare_c19_buffer_14``
+     - ``BUFx4``
+     - clamp, buffered
+   * - ``spare_c19_buffer_15``
+     - ``BUFx4``
+     - ring clear, buffered
+   * - ``spare_c12_buffer_15``
+     - ``BUFx4``
+     - ring clock enable, buffered
+   * - ``spare_c19_logic_3``
+     - ``NAND2x1``
+     - not (enable and clamp)
+   * - ``spare_c19_logic_7``
+     - ``AOI21x1``
+     - lane flag next state, not (QN and the NAND, or clear)
+   * - ``spare_c19_flop_0``
+     - ``SDFHx1``
+     - lane flag
+   * - ``spare_c19_buffer_12``
+     - ``INVx2``
+     - lane clear
+   * - ``spare_c19_logic_9``
+     - ``AOI22x1``
+     - clear selects the lane flag, else holds
+   * - ``spare_c19_buffer_13``
+     - ``INVx2``
+     - the select, inverted
+   * - ``spare_c19_logic_5``
+     - ``NOR2x1``
+     - result flag next state, with the core reset
+   * - ``spare_c19_flop_1``
+     - ``SDFHx1``
+     - result flag
+   * - ``spare_c12_logic_8``
+     - ``OAI21x1``
+     - bit 16, old bit or (0xB8 and result flag)
+   * - ``spare_c12_buffer_12``
+     - ``INVx2``
+     - bit 16 inverted, into ``u_reg_file._08040_``
+   * - ``spare_c59_logic_3``
+     - ``NAND2x1``
+     - bit 8, old bit or address 0x00
+   * - ``spare_c59_buffer_12``
+     - ``INVx2``
+     - bit 8 inverted, into ``u_reg_file._08370_``
+
+Wires and delays. By the spare plan's model (2.0 ps/um at SS plus the
+wire's own delay, and about half of that at FF), with Manhattan lengths
+between cell origins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Wire (um)
+     - SS (ps)
+     - FF (ps)
+   * - clamp driver to its buffer to the NAND
+     - 4.4
+     - 9
+     - 5
+   * - ring clear driver to its buffer to the AOI21
+     - 6.7
+     - 14
+     - 7
+   * - ring clock enable driver to the cluster 12 buffer to the NAND
+     - 22.2
+     - 47
+     - 24
+   * - lane clear to the inverter and the AOI22
+     - 2.2
+     - 4
+     - 2
+   * - core reset to the NOR2
+     - 1.0
+     - 2
+     - 1
+   * - result flag to the cluster 12 OAI21
+     - 14.1
+     - 29
+     - 15
+   * - 0x38 decode to the OAI21
+     - 9.4
+     - 19
+     - 10
+   * - old bit 16 to the OAI21, inverter, ``_08040_``
+     - 12.9
+     - 26
+     - 13
+   * - old bit 8 to the NAND2, inverter, ``_08370_``
+     - 21.8
+     - 45
+     - 23
+   * - address 0x00 decode to the NAND2
+     - 3.3
+     - 7
+     - 4
+
+Every single wire is within the 20 um reach. The ring clock enable and
+the old bit 8 pass two wires of about 9 and 13 um; both end on paths
+that have the whole cycle, with the readback's first level and the lane
+flag's enable a full cycle from their sources. The lane flag's clamp
+path follows the ring's own critical path through the saturation select,
+so its setup is the ring's slack less about 35 ps for the buffer, the
+NAND2 and the AOI21 against the ring's OA21, plus the later clock of the
+spare flops. The ECO reads that slack before and after and names the
+worst path through the spares.
+
+Layers. New wires are routed on M2 and M3 only, with V1 onto pins and V2
+between them. A cut removes the V1 that lands on the cut pin and leaves
+the net's other wires as they are. Every tapped net keeps its wires and
+gains a stub from one of its pins to the new load. So the fix changes V1,
+M2, V2 and M3, and M1, V3 to V8 and M4 to M9 stay as in release 1.5.
+
+Scan and clocks. The two flops keep their cluster's clock buffer on
+``clk``. They join scan chain 5, which passes through the lane: the lane
+flag between ``acc_lane_term[36]`` and ``acc_lane_term[34]`` of lane 6,
+the result flag between ``acc_ring[2][35]`` and ``acc_ring[3][6]``.
+Chain 5 grows from 2,093 to 2,095 flops (chain 4 has 2,096). Their scan
+enables join ``net13220``, the scan enable net of those neighbours. The
+spare flops are clocked later than the lane's registers, so the hops
+into them are repaired for hold at FF with spare buffers where needed,
+from cluster 12 (1 ``BUFx4`` and 1 ``INVx2`` left) and then cluster 18.
+
+Left for a later fix. Cluster 19 keeps ``NAND2``, ``NOR2``, ``OAI22``,
+``XOR2`` and the clock gate, cluster 12 both flops, its clock gate and
+12 gates, and cluster 59 both flops, its clock gate and 13 gates, less
+any buffers that hold repair takes.
+
 Power
 -----
 
