@@ -32,7 +32,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export SYNTH_DIR RTL_FILES
 
-.PHONY: all synth floorplan place place-check place-check-case check-spares check-spares-place crowded-gcells cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold failing-classes leakage check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-pictures eco-checks eco-ci sat-source fast-design layout-checks grade-sdc check-grade-sdc pin-assignment check-release-inputs release-checksums signoff signoff-release signoff-eco signoff-fast signoff-spares clean FORCE
+.PHONY: all synth floorplan place place-check place-check-case check-spares check-spares-place crowded-gcells cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold failing-classes leakage check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-pictures eco-checks eco-ci sat-source sat-synth sat-layout sat-final sat-views fast-design layout-checks grade-sdc check-grade-sdc pin-assignment check-release-inputs check-release-1.3-inputs check-release-1.5-inputs mask-cases mask-case-full release-checksums signoff signoff-release signoff-eco signoff-fast signoff-spares clean FORCE
 all: final
 
 # STAMPS
@@ -174,6 +174,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
 	$(MAKE) eco-ci
 	$(MAKE) check-grade-sdc
+	$(MAKE) mask-cases
 	$(MAKE) place
 	$(MAKE) -j2 -k place-check lec early check-floorplan
 	$(MAKE) fast-place
@@ -446,6 +447,106 @@ $(SAT_DIR)/design.json: $(STAMP_DIR)/sat_source.stamp
 	  --sdc $(FAST_SDC) > $@.new
 	mv $@.new $@
 
+# The patched RTL's synthesis is the reference of equivalence. The fix itself starts from release
+# 1.5's routed database: the ECO script reconnects spares, the changed nets are routed on the fix's
+# layers in a scratch layout whose other nets are held, their wiring is spliced into the layout, and
+# the final stage writes the views as for any layout.
+SAT_SYNTH = $(SAT_DIR)/synth/$(DESIGN).v
+SAT_PNR = $(SAT_DIR)/pnr
+SAT_START = $(SPARES_DIR)/pnr
+SAT_LAYERS = M2-M3
+SAT_ENV = BUILD=$(SAT_DIR) GRADE=$(FAST) SPARES=1
+FAST_SETTINGS = flow/settings.tcl $(FAST_SDC) constraints/$(DESIGN).shift.sdc flow/pin_assignment.tsv
+TECH_AND_CELL_LEFS = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a,--lef $(PLATFORM_DIR)/lef/$(lef).lef)
+SAT_TAPPED = u_accumulate._12198_ net1837 u_accumulate._10309_ u_accumulate._00007_ net3128 u_reg_file._01808_ \
+  u_reg_file._01746_ u_reg_file._04405_ u_reg_file._04735_ u_accumulate._00284_ _2581_ net13220
+
+INPUTS_sat_synth = $(SAT_DIR)/design.json $(SAT_RTL_FILES) tools/synth.tcl $(FAST_SETTINGS)
+INPUTS_sat_layout = $(SAT_START)/7_final.odb $(SAT_START)/7_final.def eco/$(SAT)/eco.tcl eco/$(SAT)/anchors.tsv \
+  scripts/metal_eco.py flow/metal_route.tcl flow/metal_load.tcl $(FAST_SETTINGS)
+INPUTS_sat_final = $(SAT_PNR)/6_eco.odb flow/final.tcl $(wildcard flow/stream_gds.*) $(FAST_SETTINGS) $(STAGE_HOOKS)
+$(STAMP_DIR)/sat_synth.stamp: $(SAT_DIR)/design.json
+$(STAMP_DIR)/sat_final.stamp: $(SAT_PNR)/6_eco.odb
+
+sat-synth: $(SAT_SYNTH)
+$(SAT_SYNTH): $(STAMP_DIR)/sat_synth.stamp
+	@mkdir -p $(SAT_DIR)/synth $(SAT_DIR)/logs
+	SYNTH_DIR=$(SAT_DIR)/synth RTL_FILES="$(SAT_RTL_FILES)" GRADE=$(FAST) $(SYNTH_RUN) > $(SAT_DIR)/logs/1_synth.log 2>&1 || \
+	  (tail -20 $(SAT_DIR)/logs/1_synth.log; exit 1)
+
+sat-layout: $(SAT_PNR)/6_eco.odb
+$(SAT_PNR)/6_eco.odb: $(STAMP_DIR)/sat_layout.stamp
+	@mkdir -p $(SAT_PNR) $(SAT_DIR)/logs $(SAT_DIR)/reports
+	$(SAT_ENV) ECO_START_DIR=$(SAT_START) ECO_EDITED_DEF=$(SAT_PNR)/6_1_edited.def \
+	  $(call pnr,$(SAT_DIR)/logs/6_1_edit.log,eco/$(SAT)/eco.tcl) > /dev/null
+	python3 scripts/metal_eco.py hold --start $(SAT_START)/7_final.def --edited $(SAT_PNR)/6_1_edited.def $(TECH_AND_CELL_LEFS) \
+	  --anchors eco/$(SAT)/anchors.tsv --scratch $(SAT_PNR)/6_2_scratch.def --plan $(SAT_PNR)/6_2_plan.json
+	$(SAT_ENV) ECO_SCRATCH_DEF=$(SAT_PNR)/6_2_scratch.def ECO_ROUTED_DEF=$(SAT_PNR)/6_3_routed.def ECO_LAYERS=$(SAT_LAYERS) \
+	  $(call pnr,$(SAT_DIR)/logs/6_3_route.log,flow/metal_route.tcl) > /dev/null
+	python3 scripts/metal_eco.py splice --edited $(SAT_PNR)/6_1_edited.def --routed $(SAT_PNR)/6_3_routed.def \
+	  --plan $(SAT_PNR)/6_2_plan.json --out $(SAT_PNR)/6_4_eco.def
+	$(SAT_ENV) ECO_DEF=$(SAT_PNR)/6_4_eco.def $(call pnr,$(SAT_DIR)/logs/6_4_load.log,flow/metal_load.tcl) > /dev/null
+	python3 scripts/metal_eco.py check --scratch-report $(SAT_DIR)/reports/metal_eco_drc.rpt \
+	  --layout-report $(SAT_DIR)/reports/metal_eco_check_drc.rpt --plan $(SAT_PNR)/6_2_plan.json || (rm -f $@; exit 1)
+
+sat-final: $(SAT_PNR)/7_final.odb
+$(SAT_PNR)/7_final.odb: $(STAMP_DIR)/sat_final.stamp
+	$(SAT_ENV) $(call pnr,$(SAT_DIR)/logs/7_final.log,flow/final.tcl) > /dev/null
+
+# The final views as for the other layouts, the spare list with the used spares marked, and the timing
+# of the fix on its final netlist at SS and FF
+sat-views: sat-final
+	$(SAT_ENV) $(OPENROAD) scripts/stage_slack.tcl || [ $$? -eq 3 ]
+	for corner in ss tt ff; do $(SAT_ENV) CORNER=$$corner $(OPENROAD) scripts/clock_arrivals.tcl > /dev/null || exit 1; done
+	python3 scripts/pin_table.py --def $(SAT_PNR)/7_final.def > $(SAT_DIR)/views/$(DESIGN)_pins.txt
+	for corner in ss ff; do $(SAT_ENV) CORNER=$$corner LAYOUT_DIR=$(SAT_PNR) USED_SPARES=eco/$(SAT)/spares_used.tsv TAPPED="$(SAT_TAPPED)" \
+	  TABLE=$(SAT_DIR)/reports/eco_timing_$$corner.txt $(OPENROAD) scripts/eco_timing.tcl > /dev/null || exit 1; done
+	cat $(SAT_DIR)/reports/eco_timing_ss.txt $(SAT_DIR)/reports/eco_timing_ff.txt
+
+# MASK CHANGES
+# The layers of a GDS that differ from another's, with their class (base, metal or other) and the
+# area of the difference, for the hand-off of a metal-only change
+MASK_CHANGES = $(PYTHON) scripts/mask_changes.py
+# $(1) a change list that must hold the metal layer $(2) and no other row
+mask_metal_only = awk -F'\t' '/^\#/ || $$1 == "layer" { next } { rows++; if ($$2 != "$(2)" || $$3 != "metal") found = found " " $$2 } \
+  END { if (rows != 1 || found != "") { print "$(1): $(2) must be the only row, found" found; exit 1 } }' $(1)
+# $(1) a change list that must name a base layer
+mask_names_base = awk -F'\t' '$$3 == "base" { found = 1 } END { if (!found) { print "$(1) names no base layer"; exit 1 } }' $(1)
+
+# Small pairs: an M3 wire lengthened must give M3 alone, a cell moved by one site and a moved macro
+# without layout must each give a base row, and a layer outside the layer map or a missing top
+# must fail. Each list check must also fail on the other pair's list.
+MASK_CASES = $(BUILD)/reports/check_cases/mask_changes
+mask-cases:
+	rm -rf $(MASK_CASES)
+	$(PYTHON) tests/cases/gds_pairs.py $(MASK_CASES)
+	for pair in wire moved macro; do \
+	  $(MASK_CHANGES) --base $(MASK_CASES)/base.gds --new $(MASK_CASES)/$$pair.gds --source "tests/cases/gds_pairs.py" \
+	    > $(MASK_CASES)/$$pair.tsv || exit 1; \
+	done
+	$(call mask_metal_only,$(MASK_CASES)/wire.tsv,30/0)
+	$(call mask_names_base,$(MASK_CASES)/moved.tsv)
+	$(call mask_names_base,$(MASK_CASES)/macro.tsv)
+	! $(call mask_metal_only,$(MASK_CASES)/moved.tsv,30/0)
+	! $(call mask_names_base,$(MASK_CASES)/wire.tsv)
+	! $(MASK_CHANGES) --base $(MASK_CASES)/base.gds --new $(MASK_CASES)/unmapped.gds > /dev/null 2> $(MASK_CASES)/unmapped.log
+	grep "not in the layer map .*: 123/0" $(MASK_CASES)/unmapped.log
+	! $(MASK_CHANGES) --base $(MASK_CASES)/base.gds --new $(MASK_CASES)/wire.gds --top no_such_cell > /dev/null
+	@echo "mask change cases pass"
+
+# A full-size GDS against a copy with one standard cell of the top moved by one site must name a
+# base layer (make mask-case-full GDS=build/spares/pnr/7_final.gds)
+MASK_FULL = $(BUILD)/reports/check_cases/mask_full
+mask-case-full:
+	@test -n "$(GDS)" || (echo "mask-case-full needs GDS=<layout>"; exit 1)
+	@mkdir -p $(MASK_FULL)
+	$(PYTHON) scripts/move_gds_cell.py --in $(GDS) --out $(MASK_FULL)/moved.gds --top $(DESIGN) \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+	$(MASK_CHANGES) --top $(DESIGN) --base $(GDS) --new $(MASK_FULL)/moved.gds --source "$(GDS) and a copy with one cell moved" \
+	  > $(MASK_FULL)/moved.tsv
+	rm -f $(MASK_FULL)/moved.gds
+	$(call mask_names_base,$(MASK_FULL)/moved.tsv)
+
 # The grade's constraints are written from the functional ones, and CI compares the two
 grade-sdc:
 	python3 scripts/grade_sdc.py constraints/$(DESIGN).func.sdc $(FAST_CLK_PS) $(FAST_CFG_CLK_PS) > $(FAST_SDC)
@@ -457,15 +558,42 @@ check-grade-sdc:
 pin-assignment: $(PNR_DIR)/7_final.odb
 	python3 scripts/pin_assignment.py --def $(PNR_DIR)/7_final.def --source "release 1.2" > flow/pin_assignment.tsv
 
-# RELEASES 1.2 AND 1.3
-# The sources that no grade touches stay those of release 1.3's commit. The layout scripts and
-# constraints may change, so the layouts of both releases must come out byte for byte as the table
-# of their checksums, written from run 19's build, gives them.
+# RELEASES 1.2 TO 1.5
+# The files that the builds of releases 1.2 to 1.5 read stay those of the release commits, and the
+# layouts must come out byte for byte as the checksum table gives them. Release 1.3's sources are
+# compared with its own commit, and every input of the four builds with release 1.5's commit: the
+# stage scripts, constraints, the pin assignment, spare plan and crowded tiles, release 1.3's ECO,
+# the grade's design script, the scripts that write the hand-off views, and the sign-off
+# configurations with their limits. Later releases may add files beside these, which the old builds
+# never read, but no hook: a stage sources the hook of its name as soon as one exists. The Makefile
+# and tools/tools.mk are left out, since later releases extend them; the layouts' checksums cover
+# what they run.
 RELEASE_1_3 ?= 039f4c8
-RELEASE_1_3_INPUTS = rtl tb eco design.json signoff/saluzzo_icp.toml signoff/saluzzo_icp_gate_counters.toml
-check-release-inputs:
-	git diff --exit-code --stat $(RELEASE_1_3) -- $(RELEASE_1_3_INPUTS)
+RELEASE_1_3_INPUTS = rtl tb eco/gate_counters design.json signoff/saluzzo_icp.toml signoff/saluzzo_icp_gate_counters.toml
+RELEASE_1_5 ?= 8cfa310
+RELEASE_1_5_INPUTS = $(RELEASE_1_3_INPUTS) constraints flow tools/synth.tcl \
+  scripts/eco_design.py scripts/eco_patch.py scripts/grade_design.py \
+  scripts/stage_slack.tcl scripts/clock_arrivals.tcl scripts/final_timing.tcl scripts/pin_table.py scripts/spare_view.py \
+  signoff/saluzzo_icp_fast.toml signoff/saluzzo_icp_spares.toml signoff/saluzzo_icp.limits.toml
+RELEASE_1_5_HOOKS = tools/hooks
+
+# $(1) the release commit, $(2) its inputs, with added and untracked files. git diff leaves out
+# files that git does not track.
+compare_release_inputs = git diff --exit-code --stat $(1) -- $(2) && \
+  untracked="$$(git ls-files --others --exclude-standard -- $(2))" && \
+  if [ -n "$$untracked" ]; then echo "untracked files among the inputs:" $$untracked; exit 1; fi
+
+check-release-inputs: check-release-1.3-inputs check-release-1.5-inputs
+
+check-release-1.3-inputs:
+	$(call compare_release_inputs,$(RELEASE_1_3),$(RELEASE_1_3_INPUTS))
 	@echo "sources of releases 1.2 and 1.3 unchanged since $(RELEASE_1_3)"
+
+# Changed, deleted and renamed files count, added ones only among the hooks
+check-release-1.5-inputs:
+	git diff --exit-code --stat --diff-filter=a $(RELEASE_1_5) -- $(RELEASE_1_5_INPUTS)
+	$(call compare_release_inputs,$(RELEASE_1_5),$(RELEASE_1_5_HOOKS))
+	@echo "inputs of releases 1.2 to 1.5 unchanged since $(RELEASE_1_5)"
 
 release-checksums:
 	@mkdir -p $(BUILD)/reports

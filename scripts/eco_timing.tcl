@@ -1,0 +1,81 @@
+# Timing of a metal fix on its final netlist and extraction, one corner a session: setup at SS, hold
+# at FF, in the functional mode and with the scan enable free; the worst path through each used
+# spare; and the slack through each tapped net. LAYOUT_DIR names the build, CORNER ss or ff, USED_SPARES
+# USED_SPARES the list of used spares (instance in the first column), TAPPED the tapped nets.
+source flow/settings.tcl
+source flow/repair.tcl
+source scripts/final_timing.tcl
+
+set corner $::env(CORNER)
+set layout_dir $::env(LAYOUT_DIR)
+set table $::env(TABLE)
+require_inputs [list $layout_dir/7_final.v $layout_dir/7_final.spef $sdc_func $::env(USED_SPARES)]
+load_final_timing $corner $layout_dir/7_final.v $sdc_func $layout_dir/7_final.spef
+
+set check [expr {$corner eq "ss" ? "max" : "min"}]
+set lines [list "# $check slack at $corner (ps), netlist $layout_dir/7_final.v, parasitics $layout_dir/7_final.spef"]
+lappend lines [format "worst functional\t%.1f" [worst_slack -$check]]
+with_scan_enable_free {
+  lappend lines [format "worst scan enable free\t%.1f" [worst_slack -$check]]
+}
+
+# PATHS THROUGH THE USED_SPARES
+set source [open $::env(USED_SPARES)]
+foreach line [split [read $source] \n] {
+  set instance [lindex [split $line \t] 0]
+  if {$instance eq "" || [string match "#*" $instance] || $instance eq "instance"} {
+    continue
+  }
+  set pins [get_pins -quiet $instance/*]
+  if {[llength $pins] == 0} {
+    puts "FAIL no pins of $instance"
+    exit 1
+  }
+  with_scan_enable_free {
+    set worst ""
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set paths [find_timing_paths -through $pin -path_delay $check]
+      foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+      }
+      foreach path [find_timing_paths -to $pin -path_delay $check] {}
+    }
+    if {[string match "*flop*" $instance]} {
+      foreach path [find_timing_paths -to [get_pins $instance/D] -path_delay $check] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+      }
+      foreach path [find_timing_paths -to [get_pins $instance/SI] -path_delay $check] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+      }
+    }
+  }
+  if {$worst eq ""} {
+    puts "FAIL no timed path through $instance"
+    exit 1
+  }
+  lappend lines [format "spare %s\t%.1f\t%s -> %s" $instance {*}$worst]
+}
+close $source
+
+# TAPPED NETS
+foreach net $::env(TAPPED) {
+  set paths [find_timing_paths -through [get_nets $net] -path_delay $check]
+  if {[llength $paths] == 0} {
+    lappend lines "net $net\tno path"
+    continue
+  }
+  lappend lines [format "net %s\t%.1f" $net [get_property [lindex $paths 0] slack]]
+}
+write_table $table $lines
