@@ -157,7 +157,52 @@ expect_failure grade_sdc "^+create_clock -name clk -period 909" \
 
 # Release 1.3's commit against an older one, whose sources lack the ECO
 expect_failure release_inputs "eco/gate_counters/rtl.patch" \
-  make --no-print-directory check-release-inputs RELEASE_1_3=dd4c427
+  make --no-print-directory check-release-1.3-inputs RELEASE_1_3=dd4c427
+
+# The release input comparisons in a temporary clone of this commit, with this checkout's Makefile:
+# each must fail on a change to one of its files, in the working tree or in a commit, and release
+# 1.5's on a new hook. Both must pass with a new ECO folder and a new flow script.
+inputs="$build/reports/check_cases/release_inputs"
+rm -rf "$inputs"
+release_make="make --no-print-directory -C $inputs"
+if git clone -q --shared . "$inputs" && cp Makefile "$inputs/Makefile" && cp tools/tools.mk "$inputs/tools/tools.mk"; then
+  if $release_make check-release-inputs > "$inputs.unchanged.log" 2>&1; then
+    echo "ok   release_inputs_unchanged passes on the clone"
+  else
+    echo "MISS release_inputs_unchanged fails on the clone, see $inputs.unchanged.log"
+    failed=1
+  fi
+
+  echo "# case" >> "$inputs/eco/gate_counters/eco.tcl"
+  expect_failure release_inputs_1_3_tree "eco/gate_counters/eco.tcl" $release_make check-release-1.3-inputs
+  git -C "$inputs" checkout -q -- eco/gate_counters/eco.tcl
+
+  printf 'case\t0\n' >> "$inputs/flow/spare_plan.tsv"
+  git -C "$inputs" -c user.name="release input case" -c user.email="case@localhost" commit -q -m "Scratch change of the spare plan" -- flow/spare_plan.tsv
+  expect_failure release_inputs_1_5_commit "flow/spare_plan.tsv" $release_make check-release-1.5-inputs
+  git -C "$inputs" reset -q --keep HEAD~1
+
+  echo "# case" > "$inputs/tools/hooks/place_start.tcl"
+  expect_failure release_inputs_1_5_new_hook "tools/hooks/place_start.tcl" $release_make check-release-1.5-inputs
+  rm "$inputs/tools/hooks/place_start.tcl"
+
+  mkdir -p "$inputs/eco/release_input_case"
+  echo "case" > "$inputs/eco/release_input_case/rtl.patch"
+  echo "# case" > "$inputs/flow/release_input_case.tcl"
+  git -C "$inputs" add eco/release_input_case flow/release_input_case.tcl
+  git -C "$inputs" -c user.name="release input case" -c user.email="case@localhost" commit -q -m "Scratch ECO folder and flow script" \
+    -- eco/release_input_case flow/release_input_case.tcl
+  if $release_make check-release-inputs > "$inputs.new_eco.log" 2>&1; then
+    echo "ok   release_inputs_new_eco passes with a new ECO folder and flow script"
+  else
+    echo "MISS release_inputs_new_eco fails with a new ECO folder and flow script, see $inputs.new_eco.log"
+    failed=1
+  fi
+else
+  echo "MISS release_inputs has no clone at $inputs"
+  failed=1
+fi
+rm -rf "$inputs"
 
 # Hold buffer split: a hold buffer into the scan input of a flop that no chain holds, and the same
 # buffer with its output left open
