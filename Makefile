@@ -501,7 +501,10 @@ sat-views: sat-final
 	python3 scripts/pin_table.py --def $(SAT_PNR)/7_final.def > $(SAT_DIR)/views/$(DESIGN)_pins.txt
 	for corner in ss ff; do $(SAT_ENV) CORNER=$$corner LAYOUT_DIR=$(SAT_PNR) USED_SPARES=eco/$(SAT)/spares_used.tsv TAPPED="$(SAT_TAPPED)" \
 	  TABLE=$(SAT_DIR)/reports/eco_timing_$$corner.txt $(OPENROAD) scripts/eco_timing.tcl > /dev/null || exit 1; done
+	for corner in ss ff; do $(SAT_ENV) CORNER=$$corner LAYOUT_DIR=$(SAT_START) USED_SPARES= TAPPED="$(SAT_TAPPED)" \
+	  TABLE=$(SAT_DIR)/reports/eco_timing_before_$$corner.txt $(OPENROAD) scripts/eco_timing.tcl > /dev/null || exit 1; done
 	cat $(SAT_DIR)/reports/eco_timing_ss.txt $(SAT_DIR)/reports/eco_timing_ff.txt
+	paste $(SAT_DIR)/reports/eco_timing_before_ss.txt $(SAT_DIR)/reports/eco_timing_before_ff.txt
 
 # MASK CHANGES
 # The layers of a GDS that differ from another's, with their class (base, metal or other) and the

@@ -1,7 +1,8 @@
 # Timing of a metal fix on its final netlist and extraction, one corner a session: setup at SS, hold
 # at FF, in the functional mode and with the scan enable free; the worst path through each used
-# spare; and the slack through each tapped net. LAYOUT_DIR names the build, CORNER ss or ff, USED_SPARES
-# USED_SPARES the list of used spares (instance in the first column), TAPPED the tapped nets.
+# spare; and the slack through each tapped net. LAYOUT_DIR names the layout, CORNER ss or ff,
+# USED_SPARES the list of used spares (instance in the first column; empty on the layout before the
+# fix), TAPPED the tapped nets.
 source flow/settings.tcl
 source flow/repair.tcl
 source scripts/final_timing.tcl
@@ -9,7 +10,8 @@ source scripts/final_timing.tcl
 set corner $::env(CORNER)
 set layout_dir $::env(LAYOUT_DIR)
 set table $::env(TABLE)
-require_inputs [list $layout_dir/7_final.v $layout_dir/7_final.spef $sdc_func $::env(USED_SPARES)]
+set used_spares $::env(USED_SPARES)
+require_inputs [concat [list $layout_dir/7_final.v $layout_dir/7_final.spef $sdc_func] $used_spares]
 load_final_timing $corner $layout_dir/7_final.v $sdc_func $layout_dir/7_final.spef
 
 set check [expr {$corner eq "ss" ? "max" : "min"}]
@@ -20,8 +22,13 @@ with_scan_enable_free {
 }
 
 # PATHS THROUGH THE USED_SPARES
-set source [open $::env(USED_SPARES)]
-foreach line [split [read $source] \n] {
+set spare_lines {}
+if {$used_spares ne ""} {
+  set source [open $used_spares]
+  set spare_lines [split [read $source] \n]
+  close $source
+}
+foreach line $spare_lines {
   set instance [lindex [split $line \t] 0]
   if {$instance eq "" || [string match "#*" $instance] || $instance eq "instance"} {
     continue
@@ -67,15 +74,22 @@ foreach line [split [read $source] \n] {
   }
   lappend lines [format "spare %s\t%.1f\t%s -> %s" $instance {*}$worst]
 }
-close $source
 
 # TAPPED NETS
+# In the functional mode, and with the scan enable free for the scan enable's own nets
 foreach net $::env(TAPPED) {
   set paths [find_timing_paths -through [get_nets $net] -path_delay $check]
+  set mode functional
+  if {[llength $paths] == 0} {
+    with_scan_enable_free {
+      set paths [find_timing_paths -through [get_nets $net] -path_delay $check]
+    }
+    set mode "scan enable free"
+  }
   if {[llength $paths] == 0} {
     lappend lines "net $net\tno path"
     continue
   }
-  lappend lines [format "net %s\t%.1f" $net [get_property [lindex $paths 0] slack]]
+  lappend lines [format "net %s\t%.1f\t%s" $net [get_property [lindex $paths 0] slack] $mode]
 }
 write_table $table $lines

@@ -8,11 +8,11 @@ gds = "build/saturation_flag/pnr/7_final.gds"
 
 # RELEASE 1.5 LAYOUT
 # A metal-only fix: the cells, their places and the fill are release 1.5's, and the fix's wires and
-# vias lie on V1, M2, V2 and M3 only (design plan, Saturation flag fix).
+# vias lie on V1, M2, V2 and M3, with the M1 pads of the new V1 vias (design plan, Saturation flag fix).
 [frozen]
 start = "build/spares/pnr/7_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "the saturation flag is wired from release 1.5's spare cells in metal and via layers only"
 
 [[goal]]
