@@ -10,9 +10,11 @@ targets are derived in the design plan.
 
 All times in cycles are cycles of ``clk`` unless stated otherwise.
 
-Two builds are specified. Release 1.3 is release 1.2 with a count of gate
-rejects per tile in the results, made as an ECO, and the two differ only as
-`Builds`_ gives.
+Several builds are specified. Release 1.3 is release 1.2 with a count of
+gate rejects per tile in the results, made as an ECO. Releases 1.4 and 1.5
+have the function of release 1.3, and release 1.6 adds a flag for a clamp
+of the weighted squared error, also made as an ECO. The builds differ only
+as `Builds`_ gives.
 
 Ports
 -----
@@ -426,6 +428,19 @@ Each accumulator is a 40-bit signed register that saturates:
 acc = min(max(acc + term, -2^39), 2^39 - 1). The inlier count is 14 bits.
 Skipped pixels add nothing.
 
+A tile has at most 1,024 hits, because every stored surfel holds at most
+one index entry and an entry is rewritten invalid when it is read. One hit
+adds at most 2^22 in magnitude to an H term, 2^26 to a b term and 2^30 to
+e, and never a negative term to e. Over a tile each H term therefore stays
+within ±2^32 and each b term within ±2^36, and no accumulator can reach
+-2^39. Only e can reach a bound, and only the upper one, from its 512th hit
+at the earliest.
+
+Release 1.6 flags the clamp of e. The saturation flag of a tile is 1 if
+any of its pixels found e + term above 2^39 - 1, where e is the value before
+the pixel. A sum of exactly 2^39 - 1 is not a clamp. Because of the bounds
+above, the flag covers every clamp that a tile can make.
+
 Release 1.3 also counts the hits that each gate turns away. An associated
 pixel with a hit adds 1 to the normal reject count if its normal test
 fails, and 1 to the distance reject count if its distance test fails, so a
@@ -435,14 +450,13 @@ as any other associated pixel. The normal reject count of a tile is
 therefore the number of its records with hit 1 and normal pass 0, and the
 distance reject count the number with hit 1 and distance pass 0. Both
 counts are 14 bits and never wrap, because a tile has at most 1,024 hits.
-Every stored surfel holds at most one index entry, and an entry is
-rewritten invalid when it is read.
 
 After the last associated pixel of the tile has added its terms, the 28
-accumulators, the inlier count, the reject counts (release 1.3) and the
-tile number are copied into the result registers, the results-ready bit
-is set, and the accumulators, the inlier count and the reject counts
-restart from 0. If the results-ready bit was already set and is not
+accumulators, the inlier count, the reject counts (release 1.3), the
+saturation flag (release 1.6) and the tile number are copied into the
+result registers, the results-ready bit is set, and the accumulators, the
+counts and the flag restart from 0. The copied flag includes the clamp of
+the tile's last pixel. If the results-ready bit was already set and is not
 cleared in the same cycle, the overrun bit is set as well.
 
 Registers
@@ -546,7 +560,8 @@ core reset and wrap.
    * - 0xB8
      - ``RESULT_INLIERS``
      - RO
-     - [13:0] inlier count of the result tile
+     - [13:0] inlier count of the result tile, [16] ``SATURATED``, the
+       saturation flag of the result tile (release 1.6)
      - 0
    * - 0xB9
      - ``RESULT_TILE``
@@ -576,21 +591,28 @@ Builds
    * - Build
      - ``ID`` version
      - 0xBA and 0xBB
+     - 0xB8 bit 16
    * - release 1.2
      - 0x01
      - unlisted, read 0 and ignore writes
-   * - release 1.3
+     - 0
+   * - releases 1.3, 1.4 and 1.5
      - 0x02
      - reject counts of the result tile
+     - 0
+   * - release 1.6
+     - 0x03
+     - reject counts of the result tile
+     - saturation flag of the result tile
 
-Software tells the builds apart by the version and reads the reject counts
-only from version 0x02. In release 1.3 the reject counts follow the rules
-of the other result registers. They are copied with the inlier count at
-the tile's end and hold until the next tile's end, so the host reads them
-in the same window as the other results. The next copy overwrites them
-even while results ready is still set, and then sets overrun. Only the
-core reset clears them. Everything else in this document holds for both
-builds.
+Software tells the builds apart by the version. It reads the reject counts
+only from version 0x02 on, and the saturation flag only from version 0x03.
+The reject counts and the saturation flag follow the rules of the other
+result registers. They are copied with the inlier count at the tile's end
+and hold until the next tile's end, so the host reads them in the same
+window as the other results. The next copy overwrites them even while
+results ready is still set, and then sets overrun. Only the core reset
+clears them. Everything else in this document holds for every build.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -656,9 +678,9 @@ request, as it does between requests.
 Core reset alone (``rst_n``):
 
 - clears the pipelines, the render queue, the accumulators, the inlier and
-  reject counts of the running tile, the result registers, ``STATUS`` bits
-  0 and 1, the tile counter and all counters, and drops every record in
-  flight;
+  reject counts and the saturation flag of the running tile, the result
+  registers, ``STATUS`` bits 0 and 1, the tile counter and all counters, and
+  drops every record in flight;
 - sets the core-reset-seen bit, which stays set until a write of 1 clears
   it;
 - restarts the sweep, so ``surfel_ready`` and ``map_ready`` stay 0 for
@@ -685,7 +707,8 @@ Configuration reset alone (``cfg_rst_n``):
   ``reg_req`` and raises it again to retry. A request raised after the
   release is served once the held reset ends;
 - resets the configuration registers to their reset values. It does not
-  touch the core's phases, pipelines, counters or results.
+  touch the core's phases, pipelines, counters or results, nor the
+  accumulators and saturation flag of the running tile.
 
 Integration requirements
 ------------------------
