@@ -32,7 +32,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export SYNTH_DIR RTL_FILES
 
-.PHONY: all synth floorplan place place-check place-check-case check-spares check-spares-place crowded-gcells cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold failing-classes leakage check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-pictures eco-checks eco-ci sat-source sat-synth sat-layout sat-final sat-views fast-design layout-checks grade-sdc check-grade-sdc pin-assignment check-release-inputs check-release-1.3-inputs check-release-1.5-inputs mask-cases mask-case-full release-checksums signoff signoff-release signoff-eco signoff-fast signoff-spares clean FORCE
+.PHONY: all synth floorplan place place-check place-check-case check-spares check-spares-place crowded-gcells cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold failing-classes leakage check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-pictures eco-checks eco-ci sat-source sat-synth sat-layout sat-final sat-views fast-design layout-checks grade-sdc check-grade-sdc pin-assignment check-release-inputs check-release-1.3-inputs check-release-1.5-inputs mask-cases mask-case-full release-checksums signoff signoff-release signoff-eco signoff-fast signoff-spares signoff-sat ci-sources sat-ci sat-checks sat-masks sat-pictures clean FORCE
 all: final
 
 # STAMPS
@@ -171,10 +171,7 @@ early: $(PNR_DIR)/3_place.odb
 
 # The checks after placement run two at a time and all of them run, so one failure hides no other
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
-	$(MAKE) eco-ci
-	$(MAKE) check-grade-sdc
-	$(MAKE) mask-cases
+	$(MAKE) -k -j2 ci-sources eco-ci sat-ci check-grade-sdc mask-cases
 	$(MAKE) place
 	$(MAKE) -j2 -k place-check lec early check-floorplan
 	$(MAKE) fast-place
@@ -505,6 +502,22 @@ sat-views: sat-final
 	  TABLE=$(SAT_DIR)/reports/eco_timing_before_$$corner.txt $(OPENROAD) scripts/eco_timing.tcl > /dev/null || exit 1; done
 	cat $(SAT_DIR)/reports/eco_timing_ss.txt $(SAT_DIR)/reports/eco_timing_ff.txt
 	paste $(SAT_DIR)/reports/eco_timing_before_ss.txt $(SAT_DIR)/reports/eco_timing_before_ff.txt
+	$(MAKE) sat-masks
+
+# The fix's pictures: the layout with the used spares marked, and the two windows of its wires
+SAT_DRAW = $(PYTHON) scripts/draw_eco.py --def $(SAT_PNR)/7_final.def $(LEFS) --top $(DESIGN) --plan $(SAT_PNR)/6_2_plan.json \
+  --used eco/$(SAT)/spares_used.tsv
+sat-pictures: sat-final
+	tail -n +2 eco/$(SAT)/spares_used.tsv | cut -f1 > $(SAT_DIR)/reports/used_spare_names.txt
+	$(call draw_layout,$(SAT_PNR)/7_final.def,doc/layout_saturation_flag.png,--highlight $(SAT_DIR)/reports/used_spare_names.txt --highlight-label "used spares")
+	$(SAT_DRAW) --window 216,94,232,112 --title "release 1.6 fix, clusters 12 and 19" --out doc/layout_saturation_flag_c19.png
+	$(SAT_DRAW) --window 210,163,224,176 --title "release 1.6 fix, cluster 59" --out doc/layout_saturation_flag_c59.png
+
+# The mask change list against release 1.5's GDS, a hand-off view for ordering the masks
+sat-masks: sat-final
+	$(MASK_CHANGES) --top $(DESIGN) --base $(SAT_START)/7_final.gds --new $(SAT_PNR)/7_final.gds \
+	  --source "release 1.5 ($(SAT_START)) and the saturation flag fix" > $(SAT_DIR)/views/$(DESIGN)_mask_changes.tsv
+	cat $(SAT_DIR)/views/$(DESIGN)_mask_changes.tsv
 
 # MASK CHANGES
 # The layers of a GDS that differ from another's, with their class (base, metal or other) and the
@@ -604,8 +617,14 @@ release-checksums:
 	  --report $(BUILD)/reports/release_checksums.tsv
 
 # The source checks of CI on the patched copy
+ci-sources:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+
 eco-ci: eco-source
 	signoff run $(ECO_CONFIG) --only $(CI_CHECKS)
+
+sat-ci: sat-source
+	signoff run $(SAT_CONFIG) --only $(CI_CHECKS)
 
 # The whole sign-off of releases 1.2 and 1.3, of the grade and of the grade with spare cells: every
 # stage to the final views of the four layouts, the release sources and checksums, the sign-off
@@ -613,14 +632,15 @@ eco-ci: eco-source
 # another layout's own checks. Every step runs even when one before it failed, and the target fails
 # if any did. Only the spare build's figures are recorded; the releases are judged against their
 # committed rows.
-signoff: views eco-views fast-views spares-views
+signoff: views eco-views fast-views spares-views sat-views
 	status=0; \
-	$(MAKE) check-release-inputs || status=1; \
+	$(MAKE) -k check-release-inputs || status=1; \
 	$(MAKE) release-checksums || status=1; \
 	$(MAKE) -k -j2 signoff-release eco-checks || status=1; \
 	$(MAKE) -k -j2 signoff-eco own-checks || status=1; \
 	$(MAKE) -k -j2 signoff-fast spares-layout-checks || status=1; \
 	$(MAKE) -k -j2 signoff-spares fast-layout-checks || status=1; \
+	$(MAKE) -k -j2 signoff-sat sat-checks mask-case-full GDS=$(SAT_PNR)/7_final.gds || status=1; \
 	exit $$status
 
 RELEASE_SIGNOFF_ARGS = $(filter-out --record,$(SIGNOFF_ARGS))
@@ -634,7 +654,10 @@ signoff-fast:
 	signoff run $(FAST_CONFIG) $(RELEASE_SIGNOFF_ARGS)
 
 signoff-spares:
-	signoff run $(SPARES_CONFIG) $(SIGNOFF_ARGS)
+	signoff run $(SPARES_CONFIG) $(RELEASE_SIGNOFF_ARGS)
+
+signoff-sat:
+	signoff run $(SAT_CONFIG) $(SIGNOFF_ARGS)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/logs $(BUILD)/stamps $(BUILD)/reports $(BUILD)/lec $(ECO_DIR) $(FAST_DIR) $(SPARES_DIR) $(BUILD)/nospares
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/logs $(BUILD)/stamps $(BUILD)/reports $(BUILD)/lec $(ECO_DIR) $(FAST_DIR) $(SPARES_DIR) $(BUILD)/nospares $(SAT_DIR)

@@ -897,6 +897,9 @@ between them. A cut removes the V1 that lands on the cut pin and leaves
 the net's other wires as they are. Every tapped net keeps its wires and
 gains a stub from one of its pins to the new load. So the fix changes V1,
 M2, V2 and M3, and M1, V3 to V8 and M4 to M9 stay as in release 1.5.
+Run 24 found that the sign-off's frozen check counts the M1 pads of the
+new V1 vias as M1 shapes, so M1 is left out of its held layers, while the
+GDS comparison finds the M1 mask unchanged (the pads lie inside the pins).
 
 Scan and clocks. The two flops keep their cluster's clock buffer on
 ``clk``. They join scan chain 5, which passes through the lane: the lane

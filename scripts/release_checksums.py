@@ -6,7 +6,8 @@ import sys
 
 # The files of each release layout that a rebuild must give byte for byte, with the stamp of the
 # stage that made them; the stamp's last line holds the thread count and the tool versions. Release
-# 1.5's final DEF holds its fill, and its spare list is the hand-off view of the spare cells.
+# 1.5's final DEF holds its fill, and its spare list is the hand-off view of the spare cells. Release
+# 1.6 adds its own spare list, with the used spares marked, and its mask change list.
 RELEASES = [
     ("release_1_2", "synth.stamp", ["synth/saluzzo_icp.v"]),
     ("release_1_2", "final.stamp", ["pnr/7_final.def", "pnr/7_final.v", "views/saluzzo_icp.func.sdc", "views/saluzzo_icp.shift.sdc"]),
@@ -19,6 +20,11 @@ RELEASES = [
     ("release_1_5", "spares/stamps/final.stamp", ["spares/pnr/7_final.def", "spares/pnr/7_final.v",
                                                   "spares/views/saluzzo_icp.func.sdc", "spares/views/saluzzo_icp.shift.sdc",
                                                   "spares/views/saluzzo_icp_spares.tsv"]),
+    ("release_1_6", "sat_synth.stamp", ["saturation_flag/synth/saluzzo_icp.v"]),
+    ("release_1_6", "sat_final.stamp", ["saturation_flag/pnr/7_final.def", "saturation_flag/pnr/7_final.v",
+                                        "saturation_flag/views/saluzzo_icp.func.sdc", "saturation_flag/views/saluzzo_icp.shift.sdc",
+                                        "saturation_flag/views/saluzzo_icp_spares.tsv",
+                                        "saturation_flag/views/saluzzo_icp_mask_changes.tsv"]),
 ]
 
 
