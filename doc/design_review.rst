@@ -23,6 +23,9 @@ laying out the same function at 1.1 GHz, met in the grade's layout (run
 The spare cells of release 1.5 were reviewed in the same way from the
 requirements, the project and the request for them (rows B1 to B5).
 
+The saturation flag of release 1.6 was reviewed in the same way from the
+requirements, the project and the request for it (rows G1 to G6).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -446,3 +449,62 @@ requirements, the project and the request for them (rows B1 to B5).
        register, SRAM pin, other register.
      - ``make fast-hold-buffers`` and ``make spares-hold-buffers``; check
        cases ``hold_split_hop`` and ``hold_split_open``
+   * - G1
+     - A flag on every accumulator, or a clamp in a tile's first hit or at
+       the lower bound, cannot be tested: a tile has at most 1,024 hits,
+       so H stays within 2^32 and b within 2^36, e (never negative) first
+       clamps at its 512th hit, and nothing reaches -2^39.
+     - major
+     - The flag is defined on e's upper clamp, and the specification
+       states the bounds. The cases are counted in hits.
+     - ``+test=saturate``: the earliest clamp (hit 512), e exactly on
+       2^39 - 1, the clamp by the tile's last update; the runs record's
+       list of the clamps that no tile reaches
+   * - G2
+     - One flag gathered over seven lanes puts an OR tree across the
+       accumulator, about 45 um of wire (about 100 ps by the spare plan's
+       model), on the adder paths that were the grade's worst, against
+       39.7 ps of setup slack.
+     - major
+     - The lane flag is a spare flop of cluster 19, 3 um from lane 6's
+       adder, set by the lane's upper clamp; the result flag is the
+       cluster's other flop, loaded a cycle later by the lane's clear.
+       The structure was chosen from the spare places before the RTL
+       patch (design plan, Saturation flag fix).
+     - ``make sat-views``: the fix's timing at SS and FF with the worst
+       path through each used spare, and the tapped nets' slack before
+       and after
+   * - G3
+     - The bench has no room: 12 runs, the most allowed, and the patched
+       runs already over the time aim.
+     - minor
+     - The new cases are tiles of the saturation run, and the flag is
+       compared with the model at every tile's end in every run.
+     - the patched bench's run times in the runs record
+   * - G4
+     - A new register left off the chains gives up full scan, and a used
+       spare is no longer exempt from the floorplan and scan check.
+     - major
+     - Both flops join chain 5 by metal, the result flag's scan input
+       through a spare buffer of cluster 12 for hold at FF.
+     - ``make sat-checks``: the floorplan and scan check and the scan shift
+       run on the fix's layout, with an unchained flop as bad case
+   * - G5
+     - The mask list's bad case needs two full GDS files, which only
+       ``make signoff`` makes, so it cannot run in CI; and release 1.5's
+       spare list is a checksum row.
+     - minor
+     - Small GDS pairs written by ``tests/cases/gds_pairs.py`` in CI, and
+       a full-size copy with one cell moved in ``make signoff``. The fix
+       writes a spare list of its own.
+     - ``make mask-cases`` (CI) and ``make mask-case-full``; release 1.5's
+       checksum rows
+   * - G6
+     - The release input comparison ran ``git diff`` with 039f4c8 over all
+       of ``eco/``, so any new file there failed ``make signoff`` before a
+       layout was judged.
+     - major
+     - ``eco/gate_counters/`` and release 1.3's other sources are compared
+       with 039f4c8, and every input of releases 1.2 to 1.5 with 8cfa310.
+     - ``make check-release-inputs`` on the release commit; its bad cases
+       in ``scripts/test_checks.sh``
