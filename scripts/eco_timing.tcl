@@ -76,20 +76,26 @@ foreach line $spare_lines {
 }
 
 # TAPPED NETS
-# In the functional mode, and with the scan enable free for the scan enable's own nets
+# In the functional mode, and with the scan enable free for the scan enable's own nets. A path is
+# read inside the block that found it, since a change of case analysis drops the paths.
 foreach net $::env(TAPPED) {
+  set found ""
   set paths [find_timing_paths -through [get_nets $net] -path_delay $check]
-  set mode functional
-  if {[llength $paths] == 0} {
+  if {[llength $paths] > 0} {
+    set found [format "%.1f\tfunctional" [get_property [lindex $paths 0] slack]]
+  } else {
     with_scan_enable_free {
       set paths [find_timing_paths -through [get_nets $net] -path_delay $check]
+      if {[llength $paths] > 0} {
+        set found [format "%.1f\tscan enable free" [get_property [lindex $paths 0] slack]]
+      }
     }
-    set mode "scan enable free"
   }
-  if {[llength $paths] == 0} {
-    lappend lines "net $net\tno path"
-    continue
+  if {$found eq ""} {
+    puts "FAIL no timed path through $net"
+    exit 1
   }
-  lappend lines [format "net %s\t%.1f\t%s" $net [get_property [lindex $paths 0] slack] $mode]
+  lappend lines "net $net\t$found"
 }
+
 write_table $table $lines
