@@ -32,7 +32,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export SYNTH_DIR RTL_FILES
 
-.PHONY: all synth floorplan place place-check place-check-case check-spares check-spares-place crowded-gcells cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold failing-classes leakage check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-pictures eco-checks eco-ci sat-source sat-synth sat-layout sat-final sat-views fast-design layout-checks grade-sdc check-grade-sdc pin-assignment check-release-inputs check-release-1.3-inputs check-release-1.5-inputs mask-cases mask-case-full release-checksums signoff signoff-release signoff-eco signoff-fast signoff-spares signoff-sat ci-sources sat-ci sat-checks sat-masks sat-pictures clean FORCE
+.PHONY: all synth floorplan place place-check place-check-case check-spares check-spares-place crowded-gcells cts route trim eco final views pictures lec early check-floorplan check-outline check-vt check-fanout stage-slack stage-table-place stage-table-cts stage-table-route stage-table-trim hold-buffers scan-hops sram-hold failing-classes leakage check-views check-cases reset-sim scan-sim sim-cases own-checks eco-source eco-synth eco-patch eco-layout eco-final eco-views eco-pictures eco-checks eco-ci sat-source sat-synth sat-layout sat-final sat-views fast-design layout-checks grade-sdc check-grade-sdc pin-assignment check-release-inputs check-release-1.3-inputs check-release-1.5-inputs mask-cases mask-case-full release-checksums signoff signoff-release signoff-eco signoff-fast signoff-spares signoff-sat ci-sources sat-ci sat-checks sat-check-cases sat-masks sat-pictures clean FORCE
 all: final
 
 # STAMPS
@@ -502,6 +502,7 @@ sat-views: sat-final
 	  TABLE=$(SAT_DIR)/reports/eco_timing_before_$$corner.txt $(OPENROAD) scripts/eco_timing.tcl > /dev/null || exit 1; done
 	cat $(SAT_DIR)/reports/eco_timing_ss.txt $(SAT_DIR)/reports/eco_timing_ff.txt
 	paste $(SAT_DIR)/reports/eco_timing_before_ss.txt $(SAT_DIR)/reports/eco_timing_before_ff.txt
+	$(SAT_SPARE_VIEW)
 	$(MAKE) sat-masks
 
 # The fix's pictures: the layout with the used spares marked, and the two windows of its wires
@@ -518,6 +519,47 @@ sat-masks: sat-final
 	$(MASK_CHANGES) --top $(DESIGN) --base $(SAT_START)/7_final.gds --new $(SAT_PNR)/7_final.gds \
 	  --source "release 1.5 ($(SAT_START)) and the saturation flag fix" > $(SAT_DIR)/views/$(DESIGN)_mask_changes.tsv
 	cat $(SAT_DIR)/views/$(DESIGN)_mask_changes.tsv
+
+# The spare list of the fix's layout: release 1.5's view with a column of uses, each spare of the
+# same cell, place and orientation as there
+SAT_USED = eco/$(SAT)/spares_used.tsv
+SAT_SPARE_VIEW = python3 scripts/eco_spare_view.py --def $(SAT_PNR)/7_final.def --list $(SPARES_DIR)/reports/spare_cells.tsv \
+  --used $(SAT_USED) --view $(SPARES_DIR)/views/$(DESIGN)_spares.tsv > $(SAT_DIR)/views/$(DESIGN)_spares.tsv
+SAT_CHAINS = $(SAT_DIR)/reports/scan_chains.tsv
+
+# The own checks on the fix's final layout, as for the gate counter ECO. The scan table is release
+# 1.5's with the two new flops inserted, and the scan run, the scan hops and the hold buffer count
+# read it. The spare check takes the used spares as wired in, and the floorplan and scan check runs
+# in its mode for a final layout, which reports the band density without judging it. The hold
+# buffers are release 1.5's, since the fix's hold delay is a spare buffer and no repair ran.
+sat-checks:
+	status=0; \
+	python3 scripts/eco_scan_chains.py --chains $(SPARES_DIR)/reports/scan_chains.tsv --insertions eco/$(SAT)/chain_insertions.tsv \
+	  > $(SAT_CHAINS) || status=1; \
+	python3 scripts/check_outline.py --def $(SAT_PNR)/7_final.def $(LEFS) --netlist $(SAT_SYNTH) || status=1; \
+	$(SAT_ENV) DEF=$(SAT_PNR)/7_final.def $(OPENROAD) scripts/check_fanout.tcl || status=1; \
+	python3 scripts/check_vt.py --def $(SAT_PNR)/7_final.def || status=1; \
+	$(SAT_ENV) TABLE=$(SAT_DIR)/reports/stage_slack.txt $(OPENROAD) scripts/stage_slack.tcl || status=1; \
+	$(SAT_ENV) $(OPENROAD) scripts/check_views.tcl || status=1; \
+	RTL_FILES="$(SAT_RTL_FILES)" $(RESET_SIM) $(SAT_DIR)/sim/reset_rtl 1 rtl || status=1; \
+	$(RESET_SIM) $(SAT_DIR)/sim/reset_synth 1 $(SAT_SYNTH) || status=1; \
+	$(RESET_SIM) $(SAT_DIR)/sim/reset_final 1 $(SAT_PNR)/7_final.v || status=1; \
+	$(SCAN_SIM) $(SAT_DIR)/sim/scan_final $(SAT_PNR)/7_final.v $(SAT_CHAINS) || status=1; \
+	for corner in ff ss; do $(SAT_ENV) CORNER=$$corner LAYOUT=$(SAT_PNR)/7_final.def SPEF=$(SAT_PNR)/7_final.spef $(OPENROAD) scripts/scan_hops.tcl > /dev/null || status=1; done; \
+	cat $(SAT_DIR)/reports/scan_hops_ff.txt $(SAT_DIR)/reports/scan_hops_ss.txt || status=1; \
+	python3 scripts/hold_buffers.py $(SPARES_DIR)/logs $(SAT_PNR)/7_final.def > $(SAT_DIR)/reports/hold_buffers.txt || status=1; \
+	cat $(SAT_DIR)/reports/hold_buffers.txt; \
+	$(SAT_ENV) $(OPENROAD) scripts/sram_hold.tcl || status=1; \
+	python3 scripts/check_spares.py --plan flow/spare_plan.tsv --list $(SPARES_DIR)/reports/spare_cells.tsv $(LEFS) \
+	  --def $(SAT_PNR)/7_final.def --used $(SAT_USED) --report $(SAT_DIR)/reports/spare_check.txt || status=1; \
+	$(SAT_ENV) STAGE=final SPARE_LIST=$(SPARES_DIR)/reports/spare_cells.tsv USED_SPARES=$(SAT_USED) \
+	  $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(SAT_SPARE_VIEW) || status=1; \
+	exit $$status
+
+# Bad copies of the fix's layout, used spare list and scan table, each of which a check above must fail
+sat-check-cases:
+	BUILD=$(BUILD) sh scripts/test_sat_checks.sh
 
 # MASK CHANGES
 # The layers of a GDS that differ from another's, with their class (base, metal or other) and the
@@ -640,7 +682,7 @@ signoff: views eco-views fast-views spares-views sat-views
 	$(MAKE) -k -j2 signoff-eco own-checks || status=1; \
 	$(MAKE) -k -j2 signoff-fast spares-layout-checks || status=1; \
 	$(MAKE) -k -j2 signoff-spares fast-layout-checks || status=1; \
-	$(MAKE) -k -j2 signoff-sat sat-checks mask-case-full GDS=$(SAT_PNR)/7_final.gds || status=1; \
+	$(MAKE) -k -j2 signoff-sat sat-checks sat-check-cases mask-case-full GDS=$(SAT_PNR)/7_final.gds || status=1; \
 	exit $$status
 
 RELEASE_SIGNOFF_ARGS = $(filter-out --record,$(SIGNOFF_ARGS))

@@ -1,10 +1,19 @@
 source flow/settings.tcl
 source flow/stage_procs.tcl
 
-set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$pnr_dir/3_place.def"}]
-set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$report_dir/floorplan_check.txt"}]
+# STAGE=final reads a final layout, whose fill and decap cells take the rows that the band density
+# judges on a placed layout. The density is then only reported, and every other rule stays.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+if {$stage ni {place final}} {
+  puts "FAIL unknown STAGE '$stage', not place or final"
+  exit 1
+}
+set stage_defs {place 3_place.def final 7_final.def}
+set stage_reports {place floorplan_check.txt final floorplan_check_final.txt}
+set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$pnr_dir/[dict get $stage_defs $stage]"}]
+set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$report_dir/[dict get $stage_reports $stage]"}]
 if {![file exists $def_file]} {
-  puts "FAIL missing placed design $def_file"
+  puts "FAIL missing [expr {$stage eq "place" ? "placed design" : "final layout"}] $def_file"
   exit 1
 }
 
@@ -286,8 +295,13 @@ if {[lsort [dict keys $banks]] eq $expected_banks} {
   lappend regions north [list [$core xMin] $row_top [$core xMax] [$core yMax]]
 
   set cells {}
+  set fill_cells_left_out 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    if {$stage eq "final" && [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      incr fill_cells_left_out
       continue
     }
     set box [$inst getBBox]
@@ -321,9 +335,13 @@ if {[lsort [dict keys $banks]] eq $expected_banks} {
     set density [expr {$used / $free}]
     note [format "%-10s %9.2f %9.2f %12.1f %12.1f %7.1f%%" $name [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] \
       [expr {$used / $scale}] [expr {$free / $scale}] [expr {100 * $density}]]
-    if {$density > $target_band_density} {
+    if {$stage eq "place" && $density > $target_band_density} {
       fail [format "band %s is %.1f%% full, limit %.0f%%" $name [expr {100 * $density}] [expr {100 * $target_band_density}]]
     }
+  }
+  if {$stage eq "final"} {
+    note [format "band density reported, not judged: the %.0f%% limit holds for the placed layout, and a final layout adds the tree, the repairs and hold buffers (its %d fill and decap cells are left out above)" \
+      [expr {100 * $target_band_density}] $fill_cells_left_out]
   }
 }
 
@@ -516,6 +534,45 @@ if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
   }
 }
 
+# Spares that a metal fix wired in lose the exemption, and a used spare flop counts as functional
+set used_spares {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  if {![file exists $::env(USED_SPARES)]} {
+    fail "missing used spare list $::env(USED_SPARES)"
+  } else {
+    set handle [open $::env(USED_SPARES)]
+    set rows [split [string trim [read $handle]] "\n"]
+    close $handle
+    if {[lindex [split [lindex $rows 0] "\t"] 0] ne "instance"} {
+      fail "used spare list $::env(USED_SPARES) has no instance column first"
+    }
+    foreach line [lrange $rows 1 end] {
+      set name [lindex [split $line "\t"] 0]
+      lappend used_spares $name
+      dict unset spare_list $name
+    }
+    if {[llength $used_spares] == 0} {
+      fail "used spare list $::env(USED_SPARES) lists no spare"
+    }
+  }
+}
+set used_flops {}
+foreach name $used_spares {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "used spare $name is not in the layout"
+  } elseif {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+    if {[dict exists $chained $name]} {
+      lappend used_flops "$name on chain [dict get $chained $name]"
+    } else {
+      lappend used_flops "$name on no chain"
+    }
+  }
+}
+if {[llength $used_spares] > 0} {
+  note "used spares: [llength $used_spares], their flops [expr {[llength $used_flops] ? [join $used_flops {, }] : {none}}]"
+}
+
 set scan_flops 0
 set plain_flops 0
 set spare_flops 0
@@ -531,6 +588,9 @@ foreach inst [$block getInsts] {
     incr plain_flops
   } elseif {![dict exists $chained [$inst getName]]} {
     incr scan_flops
+    if {$scan_flops <= 10} {
+      note "scan flop on no chain: [$inst getName]"
+    }
   }
 }
 note "flops off the chains: $scan_flops scan flops, $plain_flops without scan, $spare_flops listed spares with tied inputs and open outputs"

@@ -31,6 +31,7 @@ def parse_arguments():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings that give macro_halo")
     parser.add_argument("--report")
+    parser.add_argument("--used", help="spares that a metal fix wired in: instance, cell, cluster, use")
     return parser.parse_args()
 
 
@@ -297,6 +298,30 @@ def read_list(path):
     return spares
 
 
+def read_used(path, spares):
+    used = {}
+    with open(path) as source:
+        rows = source.read().splitlines()
+    if not rows or rows[0].split("\t") != ["instance", "cell", "cluster", "use"]:
+        raise FormatError(f"{path}: no header instance, cell, cluster, use")
+    for number, row in enumerate(rows[1:], 2):
+        fields = row.split("\t")
+        if len(fields) != 4 or not fields[3].strip():
+            raise FormatError(f"{path}:{number}: unreadable row {row}")
+        name, cell, cluster, use = fields
+        if name in used:
+            raise FormatError(f"{path}:{number}: {name} listed twice")
+        if name not in spares:
+            raise FormatError(f"{path}:{number}: {name} is not on the spare list")
+        if cell != spares[name]["cell"] or cluster != str(spares[name]["cluster"]):
+            raise FormatError(f"{path}:{number}: {name} is a {cell} of cluster {cluster}, the spare list gives "
+                              f"{spares[name]['cell']} of cluster {spares[name]['cluster']}")
+        used[name] = use
+    if not used:
+        raise FormatError(f"{path}: no used spares listed")
+    return used
+
+
 def read_halo(path):
     with open(path) as source:
         match = re.search(r"^set macro_halo (\S+)\s*$", source.read(), re.M)
@@ -487,7 +512,7 @@ def signal_inputs(pins):
             if info["direction"] == "INPUT" and info["use"] == "SIGNAL" and pin != CLOCK_PIN]
 
 
-def check_connections(layout, plan, present, faults):
+def check_connections(layout, plan, present, used, faults):
     components = layout.components
     tie_cell, tie_pin, tie_load = plan["tie_cell"], plan["tie_pin"], plan["tie_load"]
     plan_tied = {row["cell"]: row["tied"] for row in plan["cells"]}
@@ -495,6 +520,8 @@ def check_connections(layout, plan, present, faults):
     for name, spare in present.items():
         master = components[name]["master"]
         pins = layout.cells[master]["pins"]
+        if name in used:
+            continue
 
         # Tie loads
         if master == tie_cell:
@@ -544,6 +571,42 @@ def check_connections(layout, plan, present, faults):
     faults.extend(sorted(plan_faults))
 
 
+# A used spare must have every signal input off the ties and a load on every output
+def check_used(layout, plan, present, used, faults):
+    lines = ["", f"{'used spare':<22} {'cell':<22} {'cluster':>7}  inputs, output net and its loads, use"]
+    for name in used:
+        if name not in present:
+            continue
+        master = layout.components[name]["master"]
+        pins = layout.cells[master]["pins"]
+        inputs = []
+        for pin in signal_inputs(pins):
+            net = layout.pin_net.get((name, pin))
+            if net is None:
+                faults.append(f"used spare {name} input {pin} is unconnected")
+                continue
+            sources = layout.drivers(net)
+            tied = [source for source in sources if not source.startswith("port ")
+                    and layout.components[source.split("/")[0]]["master"] == plan["tie_cell"]]
+            if tied:
+                faults.append(f"used spare {name} input {pin} is still on tie net {net} ({tied[0]})")
+            elif len(sources) != 1:
+                faults.append(f"used spare {name} input {pin} is on net {net} with {len(sources)} drivers")
+            inputs.append(f"{pin}={net}")
+        outputs = []
+        for pin, info in pins.items():
+            if info["direction"] not in ("OUTPUT", "INOUT") or info["use"] in ("POWER", "GROUND"):
+                continue
+            net = layout.pin_net.get((name, pin))
+            loads = 0 if net is None else len(layout.nets[net]["pins"]) - 1 + len(layout.nets[net]["ports"])
+            if loads == 0:
+                faults.append(f"used spare {name} output {pin} drives no load")
+            outputs.append(f"{pin}={net or '-'} ({loads} loads)")
+        lines.append(f"{name:<22} {master:<22} {present[name]['cluster']:>7}  {' '.join(inputs)}, "
+                     f"{' '.join(outputs)}, {used[name]}")
+    return lines
+
+
 def check_spare_clocks(layout, present, faults):
     clocks = {}
     leaves = {}
@@ -562,7 +625,7 @@ def check_spare_clocks(layout, present, faults):
     return clocks, leaves
 
 
-def cluster_table(layout, plan, clusters, leaves):
+def cluster_table(layout, plan, clusters, leaves, used):
     units = layout.units
     classes = [row["class"] for row in plan["cells"]]
     classes = sorted(set(classes), key=classes.index) + ["tie"]
@@ -594,10 +657,12 @@ def cluster_table(layout, plan, clusters, leaves):
         else:
             leaf = ", ".join(sorted(set(drivers))) or "-"
         extra = sorted(set(counts) - set(classes))
+        taken = sum(1 for name in members if name in used)
         lines.append(f"{number:>7} {cluster['clock']:<8} {centre[0]:>8.2f} {centre[1]:>8.2f} "
                      + " ".join(f"{counts[group]:>6}" for group in classes)
                      + f"  {box[0]:>8.3f} {box[1]:>8.3f} {box[2]:>8.3f} {box[3]:>8.3f}  {leaf}"
-                     + "".join(f", {counts[group]} {group}" for group in extra))
+                     + "".join(f", {counts[group]} {group}" for group in extra)
+                     + (f", {taken} used" if taken else ""))
     if not leaves:
         lines.append("no spare clock pin reaches a clock port")
     elif largest[1]:
@@ -608,13 +673,13 @@ def cluster_table(layout, plan, clusters, leaves):
     return lines
 
 
-def check_reach(layout, plan, spares, clusters, spare_clocks, faults):
-    # Spare flops of the clusters that hold a spare flop and a clock gate on the same clock
+def check_reach(layout, plan, spares, clusters, spare_clocks, used, faults):
+    # Unused spare flops of the clusters that hold an unused spare flop and clock gate on the same clock
     full = {}
     for cluster in clusters.values():
-        flops = [name for name in cluster["members"] if name in spare_clocks
+        flops = [name for name in cluster["members"] if name in spare_clocks and name not in used
                  and spare_class(layout.components[name]["master"], plan) == "flop"]
-        gates = [name for name in cluster["members"] if name in spare_clocks
+        gates = [name for name in cluster["members"] if name in spare_clocks and name not in used
                  and spare_class(layout.components[name]["master"], plan) == "gate"]
         for clock in {spare_clocks[name] for name in flops} & {spare_clocks[name] for name in gates}:
             full.setdefault(clock, {"clusters": 0, "flops": []})
@@ -666,7 +731,7 @@ def check_macros(layout, present, halo, faults):
                 faults.append(f"{name} overlaps {macro} or its {halo:g} um halo")
 
 
-def area_table(layout, plan, present):
+def area_table(layout, plan, present, used):
     by_class = {}
     by_threshold = {}
     for name in present:
@@ -683,6 +748,15 @@ def area_table(layout, plan, present):
         for key, (count, area) in table.items():
             lines.append(f"{key:<10} {count:>6} {area:>8.1f}")
     lines.append(f"{'all':<10} {len(present):>6} {total:>8.1f}")
+    if used:
+        taken = {}
+        for name in used:
+            if name in present:
+                group = spare_class(layout.components[name]["master"], plan)
+                taken[group] = taken.get(group, 0) + 1
+        lines.append(f"used by the fix: {sum(taken.values())} ("
+                     + ", ".join(f"{count} {group}" for group, count in taken.items())
+                     + f"), {len(present) - sum(taken.values())} spares left")
     share = 100.0 * total / standard if standard else float("nan")
     lines.append(f"spare area {share:.2f}% of {standard:.1f} um2 of standard cells (spares included, fill, decap, "
                  f"tap cells and macros left out); the plan's {100 * plan['budget']:g}% budget sizes the "
@@ -690,17 +764,19 @@ def area_table(layout, plan, present):
     return lines
 
 
-def check(layout, plan, spares, halo):
+def check(layout, plan, spares, halo, used):
     faults = []
     present = check_list(layout, spares, faults)
     clusters = group_clusters(present, faults)
     check_mix(layout, plan, clusters, faults)
-    check_connections(layout, plan, present, faults)
+    check_connections(layout, plan, present, used, faults)
     spare_clocks, leaves = check_spare_clocks(layout, present, faults)
-    lines = cluster_table(layout, plan, clusters, leaves)
-    lines += check_reach(layout, plan, spares, clusters, spare_clocks, faults)
+    lines = cluster_table(layout, plan, clusters, leaves, used)
+    lines += check_reach(layout, plan, spares, clusters, spare_clocks, used, faults)
     check_macros(layout, present, halo, faults)
-    lines += area_table(layout, plan, present)
+    lines += area_table(layout, plan, present, used)
+    if used:
+        lines += check_used(layout, plan, present, used, faults)
     return lines, faults
 
 
@@ -709,6 +785,7 @@ def main():
     try:
         plan = read_plan(arguments.plan)
         spares = read_list(arguments.spare_list)
+        used = read_used(arguments.used, spares) if arguments.used else {}
         halo = read_halo(arguments.settings)
         cells = read_lef(arguments.lef)
         design = read_def(arguments.def_file)
@@ -720,7 +797,10 @@ def main():
                  f"spare list {arguments.spare_list}: {len(spares)} cells in "
                  f"{len({spare['cluster'] for spare in spares.values()})} clusters "
                  f"(the plan seeds {plan['clusters']} and adds more for reach)"]
-        report, faults = check(layout, plan, spares, halo)
+        if used:
+            lines.append(f"used spares {arguments.used}: {len(used)} cells, checked as wired in; "
+                         f"the reach counts the unused spares alone")
+        report, faults = check(layout, plan, spares, halo, used)
         lines += report
     except (FormatError, OSError, ValueError, KeyError, IndexError) as error:
         lines = []

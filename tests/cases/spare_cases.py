@@ -105,6 +105,24 @@ def tie_overload(text, rows, inst, pin):
     return add_to_net(text, others[0], inst, pin), rows
 
 
+def retie(text, rows, inst, pin):
+    # A wired input of a used spare back on the least loaded tie net of its cluster
+    prefix = re.match(r"(spare_c\d+_)", inst).group(1)
+    begin, end = nets_section(text)
+    ties = [(body.count("("), name) for name, body in
+            re.findall(rf"^    - ({prefix}tie_net_\d+) ([^;+]*)", text[begin:end], re.M)]
+    if not ties:
+        raise CaseError(f"no tie net of {prefix[:-1]}")
+    if net_of(text, inst, pin) in [name for count, name in ties]:
+        raise CaseError(f"{inst}/{pin} is already tied")
+    text = remove_from_nets(text, inst, pin)
+    return add_to_net(text, min(ties)[1], inst, pin), rows
+
+
+def open_output(text, rows, inst, pin):
+    return remove_from_nets(text, inst, pin), rows
+
+
 def output_load(text, rows, inst, pin):
     return add_to_net(text, first_design_net(text), inst, pin), rows
 
@@ -226,7 +244,8 @@ def far_register(text, rows, clock, pin):
 
 CASES = {"tie_off": tie_off, "tie_overload": tie_overload, "output_load": output_load, "short": short,
          "shift": shift, "unfixed": unfixed, "garbled": garbled, "gated_clock": gated_clock, "halo": halo,
-         "far_register": far_register, "resized": resized, "unlisted": unlisted, "wrong_clock": wrong_clock}
+         "far_register": far_register, "resized": resized, "unlisted": unlisted, "wrong_clock": wrong_clock,
+         "retie": retie, "open_output": open_output}
 
 
 def main():
