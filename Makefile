@@ -668,11 +668,11 @@ eco-ci: eco-source
 sat-ci: sat-source
 	signoff run $(SAT_CONFIG) --only $(CI_CHECKS)
 
-# The whole sign-off of releases 1.2 and 1.3, of the grade and of the grade with spare cells: every
-# stage to the final views of the four layouts, the release sources and checksums, the sign-off
-# command on each configuration, and the own checks on each layout. Each sign-off runs beside
+# The whole sign-off of releases 1.2 to 1.6: every stage to the final views of the five layouts, the
+# release inputs and checksums, the sign-off command on each configuration, and the own checks on
+# each layout, with release 1.6's bad cases and its full-size mask case. Each sign-off runs beside
 # another layout's own checks. Every step runs even when one before it failed, and the target fails
-# if any did. Only the spare build's figures are recorded; the releases are judged against their
+# if any did. Only release 1.6's figures are recorded; the other releases are judged against their
 # committed rows.
 signoff: views eco-views fast-views spares-views sat-views
 	status=0; \
