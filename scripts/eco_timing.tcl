@@ -21,58 +21,52 @@ with_scan_enable_free {
   lappend lines [format "worst scan enable free\t%.1f" [worst_slack -$check]]
 }
 
-# PATHS THROUGH THE USED_SPARES
+# PATHS THROUGH THE SPARES
+# One block with the scan enable free serves every spare, since each change of case analysis times
+# the whole design again
 set spare_lines {}
 if {$used_spares ne ""} {
   set source [open $used_spares]
   set spare_lines [split [read $source] \n]
   close $source
 }
-foreach line $spare_lines {
-  set instance [lindex [split $line \t] 0]
-  if {$instance eq "" || [string match "#*" $instance] || $instance eq "instance"} {
-    continue
+proc worse {worst paths} {
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
   }
-  set pins [get_pins -quiet $instance/*]
-  if {[llength $pins] == 0} {
-    puts "FAIL no pins of $instance"
-    exit 1
-  }
-  with_scan_enable_free {
+  return $worst
+}
+with_scan_enable_free {
+  foreach line $spare_lines {
+    set instance [lindex [split $line \t] 0]
+    if {$instance eq "" || [string match "#*" $instance] || $instance eq "instance"} {
+      continue
+    }
+    set pins [get_pins -quiet $instance/*]
+    if {[llength $pins] == 0} {
+      puts "FAIL no pins of $instance"
+      exit 1
+    }
     set worst ""
     foreach pin $pins {
-      if {[get_property $pin direction] ne "output"} {
-        continue
+      if {[get_property $pin direction] eq "output"} {
+        set worst [worse $worst [find_timing_paths -through $pin -path_delay $check]]
       }
-      set paths [find_timing_paths -through $pin -path_delay $check]
-      foreach path $paths {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < [lindex $worst 0]} {
-          set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-        }
-      }
-      foreach path [find_timing_paths -to $pin -path_delay $check] {}
     }
     if {[string match "*flop*" $instance]} {
-      foreach path [find_timing_paths -to [get_pins $instance/D] -path_delay $check] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < [lindex $worst 0]} {
-          set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-        }
-      }
-      foreach path [find_timing_paths -to [get_pins $instance/SI] -path_delay $check] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < [lindex $worst 0]} {
-          set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-        }
+      foreach input {D SI} {
+        set worst [worse $worst [find_timing_paths -to [get_pins $instance/$input] -path_delay $check]]
       }
     }
+    if {$worst eq ""} {
+      puts "FAIL no timed path through $instance"
+      exit 1
+    }
+    lappend lines [format "spare %s\t%.1f\t%s -> %s" $instance {*}$worst]
   }
-  if {$worst eq ""} {
-    puts "FAIL no timed path through $instance"
-    exit 1
-  }
-  lappend lines [format "spare %s\t%.1f\t%s -> %s" $instance {*}$worst]
 }
 
 # TAPPED NETS
