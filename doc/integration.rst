@@ -544,3 +544,34 @@ the routed design within 1.5 ps on every port figure and insertion delay
 at SS, TT and FF; at SS the view asks for a ``clk`` period 10.6 ps longer
 than the routed design (887.5 against 876.8 ps), which leaves the SoC
 that margin.
+
+Release 1.6, saturation flag
+----------------------------
+
+Release 1.6 is release 1.5 with the saturation flag (bit 16 of
+``RESULT_INLIERS``, ``ID`` version 0x03; interface specification,
+Registers and Builds) wired from 16 of its spare cells. Every cell, place
+and fill cell, the clock tree, the die, ports, pins and pin order are
+release 1.5's, and the base layers of its GDS are release 1.5's. Software
+reads the flag only where ``ID`` gives version 0x03; releases 1.3 to 1.5
+read bit 16 as 0.
+
+The fix changes four masks: V1, M2, V2 and M3. ``make sat-views`` builds
+the hand-off views into ``build/saturation_flag/views``, the same set as
+release 1.5's, and two of its own:
+
+- ``saluzzo_icp_spares.tsv``, release 1.5's spare list with a column
+  ``use``: ``spare`` for the 1,770 spares still free, and the use of each
+  of the 16 that the fix took (clusters 12, 19 and 59). A later fix takes
+  its spares from the rows marked ``spare``.
+- ``saluzzo_icp_mask_changes.tsv``, the layers of the fix's GDS that
+  differ from release 1.5's, with the changed area of each, for ordering
+  the masks. It names no base layer.
+
+The two new registers are scan flops on ``clk`` in chain 5, which grows
+to 2,095 flops; the scan ports and the other chains are unchanged. The
+block's timing, power and clocks are release 1.5's within the noise of
+extraction: the sign-off of run 24 gave setup +39.7 ps at SS, hold +2.5
+ps at FF (release 1.5: +2.6), clock skew 119.9 ps, port skew 25.7 ps and
+49.66 mW at TT on the workload. The SoC can take release 1.6 in release
+1.5's place with its own views, and either in release 1.4's slot.
