@@ -119,17 +119,22 @@ else
   failed=1
 fi
 
-# Rebuilds whose release 1.3 netlist, release 1.4 final DEF or release 1.5 spare list differs by
-# one byte from the table's
+# Rebuilds whose release 1.3 netlist, release 1.4 final DEF, release 1.5 spare list or release 1.6
+# mask change list differs by one byte from the table's
 bad_sums="$build/reports/check_cases/release_checksums"
 release_files="synth/saluzzo_icp.v pnr/7_final.def pnr/7_final.v views/saluzzo_icp.func.sdc views/saluzzo_icp.shift.sdc
   gate_counters/pnr/7_final.def gate_counters/pnr/7_final.v gate_counters/views/saluzzo_icp.func.sdc gate_counters/views/saluzzo_icp.shift.sdc
   fast/synth/saluzzo_icp.v fast/pnr/7_final.def fast/pnr/7_final.v fast/views/saluzzo_icp.func.sdc fast/views/saluzzo_icp.shift.sdc
   spares/synth/saluzzo_icp.v spares/pnr/7_final.def spares/pnr/7_final.v spares/views/saluzzo_icp.func.sdc
-  spares/views/saluzzo_icp.shift.sdc spares/views/saluzzo_icp_spares.tsv"
-for changed in gate_counters/pnr/7_final.v fast/pnr/7_final.def spares/views/saluzzo_icp_spares.tsv; do
+  spares/views/saluzzo_icp.shift.sdc spares/views/saluzzo_icp_spares.tsv
+  saturation_flag/synth/saluzzo_icp.v saturation_flag/pnr/7_final.def saturation_flag/pnr/7_final.v
+  saturation_flag/views/saluzzo_icp.func.sdc saturation_flag/views/saluzzo_icp.shift.sdc
+  saturation_flag/views/saluzzo_icp_spares.tsv saturation_flag/views/saluzzo_icp_mask_changes.tsv"
+for changed in gate_counters/pnr/7_final.v fast/pnr/7_final.def spares/views/saluzzo_icp_spares.tsv \
+  saturation_flag/views/saluzzo_icp_mask_changes.tsv; do
   rm -rf "$bad_sums"
-  for stamp in stamps/synth stamps/final stamps/eco_final fast/stamps/synth fast/stamps/final spares/stamps/synth spares/stamps/final; do
+  for stamp in stamps/synth stamps/final stamps/eco_final fast/stamps/synth fast/stamps/final spares/stamps/synth spares/stamps/final \
+    stamps/sat_synth stamps/sat_final; do
     mkdir -p "$bad_sums/$(dirname $stamp)"
     echo "THREADS=8 case" > "$bad_sums/$stamp.stamp"
   done
@@ -142,7 +147,8 @@ for changed in gate_counters/pnr/7_final.v fast/pnr/7_final.def spares/views/sal
   case $changed in
     gate_counters/*) release=release_1_3 ;;
     fast/*) release=release_1_4 ;;
-    *) release=release_1_5 ;;
+    spares/*) release=release_1_5 ;;
+    *) release=release_1_6 ;;
   esac
   expect_failure "release_checksums_$release" "$release $changed differs" \
     python3 scripts/release_checksums.py --build "$bad_sums" --table "$bad_sums/table.tsv"
