@@ -492,7 +492,7 @@ $(SAT_PNR)/7_final.odb: $(STAMP_DIR)/sat_final.stamp
 
 # The final views as for the other layouts, the spare list with the used spares marked, and the timing
 # of the fix on its final netlist at SS and FF
-sat-views: sat-final
+sat-views: sat-final $(SAT_SYNTH)
 	$(SAT_ENV) $(OPENROAD) scripts/stage_slack.tcl || [ $$? -eq 3 ]
 	for corner in ss tt ff; do $(SAT_ENV) CORNER=$$corner $(OPENROAD) scripts/clock_arrivals.tcl > /dev/null || exit 1; done
 	python3 scripts/pin_table.py --def $(SAT_PNR)/7_final.def > $(SAT_DIR)/views/$(DESIGN)_pins.txt
