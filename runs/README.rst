@@ -215,6 +215,15 @@ names the commit its netlist and scripts came from.
      - 3 tracks on 3 gcell edges, none short (spare build)
      - 0
      - 10,601 (spare build)
+   * - 24, saturation flag, rounds 1 to 3
+     - fe302ab to 286f3a6, working tree, in ``build/saturation_flag``
+     - final views; two whole sign-offs of the fix
+     - +32.2 (flow); +39.7 (sign-off)
+     - +8.9 (flow), -3.2 before the hold buffer; +2.5 at FF (sign-off)
+     - not routed globally: the scratch route of the changed nets only
+     - 0 in the scratch route; 55 dead ends of cut nets in the whole
+       layout's check
+     - 10,601 (the same cells as release 1.5)
 
 Records
 -------
@@ -249,5 +258,10 @@ Records
   layout, the eight rounds, what the spares cost against the same flow
   without them, the hold buffers by cause, the render placement and the
   whole sign-off of the four layouts.
+- ``r24_saturation_flag.rst``: runs 24 and 25, the saturation flag as a
+  metal-only fix on release 1.5: how the changed nets are routed with the
+  other wires held, the rounds, what changed, the mask list, the fix's
+  timing before and after, the spares left, the bench cases and the whole
+  sign-off of the five layouts.
 - ``signoff.csv``: figures of the last run made with ``--record``, written
   by the sign-off command.

@@ -145,6 +145,20 @@ the cell pins. The sign-off's frozen check counts those pads as M1 shapes
 (35 changes in the first sign-off of run 24), so M1 is not among its held
 layers.
 
+Pictures
+--------
+
+.. image:: ../doc/layout_saturation_flag_c19.png
+   :width: 700
+
+Clusters 12 (lower left) and 19 (upper right) with the fix's cells
+(black), the unused spares (light blue), the wires of the new and
+rerouted nets on M2 (blue) and M3 (red) and the tapped nets with their
+stubs (orange), drawn by ``make sat-pictures`` from the final DEF.
+``doc/layout_saturation_flag_c59.png`` shows cluster 59 with the ``ID``
+bit, and ``doc/layout_saturation_flag.png`` the whole layout with the
+used spares marked.
+
 Timing of the fix
 -----------------
 

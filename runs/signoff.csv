@@ -53,6 +53,24 @@ saluzzo_icp_gate_counters,setup_slack_ns,0.032265
 saluzzo_icp_gate_counters,synth_cells,53791
 saluzzo_icp_gate_counters,timed_endpoints,60063
 saluzzo_icp_gate_counters,wire_length_um,485780
+saluzzo_icp_saturation_flag,assoc_tile_excess_cycles,13
+saluzzo_icp_saturation_flag,bench_assoc_cycles,32781
+saluzzo_icp_saturation_flag,bench_assoc_interval,4
+saluzzo_icp_saturation_flag,bench_pair_latency,16
+saluzzo_icp_saturation_flag,bench_render_cycles,1051
+saluzzo_icp_saturation_flag,cell_area_um2,10600.7
+saluzzo_icp_saturation_flag,core_area_um2,52656
+saluzzo_icp_saturation_flag,die_area_um2,54669.6
+saluzzo_icp_saturation_flag,excepted_endpoints,310
+saluzzo_icp_saturation_flag,exceptions,16
+saluzzo_icp_saturation_flag,hold_slack_ns,0.002482
+saluzzo_icp_saturation_flag,max_delays_ns,1
+saluzzo_icp_saturation_flag,period_ns,0.909
+saluzzo_icp_saturation_flag,power_mw,49.6563
+saluzzo_icp_saturation_flag,setup_slack_ns,0.039708
+saluzzo_icp_saturation_flag,synth_cells,55020
+saluzzo_icp_saturation_flag,timed_endpoints,60071
+saluzzo_icp_saturation_flag,wire_length_um,505409
 saluzzo_icp_spares,assoc_tile_excess_cycles,13
 saluzzo_icp_spares,bench_assoc_cycles,32781
 saluzzo_icp_spares,bench_assoc_interval,4
