@@ -224,6 +224,14 @@ names the commit its netlist and scripts came from.
      - 0 in the scratch route; 55 dead ends of cut nets in the whole
        layout's check
      - 10,601 (the same cells as release 1.5)
+   * - 25, release 1.6
+     - 286f3a6 and 623d318, a build begun empty at 4cdeb50
+     - whole sign-off of all five, release runs
+     - +32.2 (flow), +39.7 (sign-off), fix
+     - +8.9 (flow), +2.5 at FF (sign-off), fix
+     - as run 24
+     - as run 24
+     - 10,601 (fix)
 
 Records
 -------

@@ -449,3 +449,92 @@ negative (the interface specification's bounds):
 
 So the flag, set by the upper clamp of lane 6 (b3, b4, b5 and e), is the
 clamp of e. The lower clamp branch of every lane stays uncovered.
+
+Run 25: the release build
+-------------------------
+
+A clone of 4cdeb50 with an empty build folder built the four earlier
+layouts (``make -j2 views eco-views fast-views spares-views``, eight
+threads, 50 minutes); they matched the checksum table, 27 rows. The clone
+was then brought to 286f3a6 and ran ``make -j2 signoff
+SIGNOFF_ARGS=--record`` in 101 minutes:
+
+::
+
+    sources of releases 1.2 and 1.3 unchanged since 039f4c8
+    inputs of releases 1.2 to 1.5 unchanged since 8cfa310
+    release layouts: release_1_2, release_1_3, release_1_4, release_1_5, 27 rows as in tools/release_checksums.tsv
+    SIGNOFF PASS saluzzo_icp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS saluzzo_icp_gate_counters: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS saluzzo_icp_fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS saluzzo_icp_spares: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL saluzzo_icp_saturation_flag (not signed off): 0 passed; failed: design, bench, ...
+
+Two faults of the target itself: it did not build the patched synthesis,
+which the release 1.6 sign-off and its outline check read (run 24 had
+built it by hand), so that sign-off failed as a whole; and three check
+cases of the release checksums missed, their test script not giving
+release 1.6's stamp. 9fe7857 mends the test script and 623d318 makes the
+fix's views depend on the synthesis. On the same build at 623d318,
+``make sat-synth``, then the target's last step (``make -k -j2
+signoff-sat sat-checks sat-check-cases mask-case-full
+SIGNOFF_ARGS=--record``) and ``make check-cases`` ran in 21 minutes:
+
+::
+
+    SIGNOFF PASS saluzzo_icp_saturation_flag: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Every own check on the fix's layout passed (outline, fanout, threshold
+mix, stage balance 83.4 ps, views within 10 ps, reset runs of the patched
+RTL, synthesis and final netlist, scan shift through eight chains with
+chain 5 at 2,095, scan hops, hold buffers, SRAM pin hold 15.9 ps, the
+spare check with 16 used and 1,770 left, the floorplan and scan check
+in its final-layout mode), every bad case failed as it must, among them
+the full-size mask case (a cell moved: 14 base layers named), and
+``make check-cases`` passed. The fix's final DEF is byte for byte run
+24's. Release 1.6's figures went into ``runs/signoff.csv`` and its rows
+into ``tools/release_checksums.tsv`` (ab0aa74), at the release commit
+0cc78b5.
+
+Highlights of the sign-off: setup +39.7 ps at SS, hold +2.5 ps at FF
+(``surfel_data[71]``, release 1.5: +2.6 ps), frozen with 0 cells added,
+removed, resized or moved and 35 nets rerouted, equivalence with every
+point proved (14,741 registers, 768 macro inputs), the rtl check on
+random cycles for 721 of 45,307 points, power 49.66 mW at TT (clock 2.41
+mW), IR drop 1.47%, clock skew 119.9 ps, port skew 25.7 ps.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` on run 25's build at the
+release commit 0cc78b5:
+
+::
+
+    SIGNOFF PASS saluzzo_icp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS saluzzo_icp_saturation_flag: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The record check passed 20 of 20 in both, and mutant 21's class was set
+aside by rule in both. The first release run of release 1.6, beside
+release 1.2's, was killed
+by the kernel for want of memory after its first checks (two sign-offs and their
+simulations at once); it was run again alone. Release 1.3's release run
+was stopped 5 minutes in to leave memory to it. The release runs of
+releases 1.3, 1.4 and 1.5 were not made at 0cc78b5 in this session. Their
+layouts are byte for byte those of release 1.5's commit 8cfa310, whose
+release runs passed (runs record 22), and this build's record run passed
+them again.
+
+Not checked
+-----------
+
+- Release runs of releases 1.3, 1.4 and 1.5 at the release commit (above).
+- The fix's path timing is the flow's extraction; the sign-off times the
+  whole design but names no path through the spares.
+- The lane flag's scan hop has +8.9 ps of hold at FF by the flow and was
+  not padded.
+- The dead ends of the cut nets (55 by the router's check) were not
+  pruned, which would change M4 and V3 too.
+- No single-gate trial came before the whole mapping.
+- The second mutant draw's three survivors have no new test.
+- The rtl check rests on random cycles for 721 of 45,307 points.
