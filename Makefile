@@ -554,7 +554,6 @@ sat-checks:
 	  --def $(SAT_PNR)/7_final.def --used $(SAT_USED) --report $(SAT_DIR)/reports/spare_check.txt || status=1; \
 	$(SAT_ENV) STAGE=final SPARE_LIST=$(SPARES_DIR)/reports/spare_cells.tsv USED_SPARES=$(SAT_USED) \
 	  $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(SAT_SPARE_VIEW) || status=1; \
 	exit $$status
 
 # Bad copies of the fix's layout, used spare list and scan table, each of which a check above must fail

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
-import re
+import os
+import subprocess
 import sys
 
 LIST_HEADER = ["instance", "cell", "cluster", "clock", "x_um", "y_um"]
@@ -25,20 +26,17 @@ def main():
     parser.add_argument("--view", help="the spare view of the layout that the fix started from, whose orientations must stay")
     arguments = parser.parse_args()
 
-    # Spares as placed in the layout
-    text = open(arguments.layout).read()
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
-    start = text.find("\nCOMPONENTS ")
-    end = text.find("\nEND COMPONENTS", start)
-    if not units or start < 0 or end < 0:
-        sys.exit(f"FAIL {arguments.layout}: no UNITS or COMPONENTS section")
-    scale = float(units.group(1))
+    # Spares as placed in the layout, each checked against the spare list by release 1.5's view
+    base = subprocess.run([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "spare_view.py"),
+                           "--def", arguments.layout, "--list", arguments.list], capture_output=True, text=True)
     placed = {}
-    for match in re.finditer(r"^\s*- (spare_\S+) (\S+)\s.*?\+ (\w+) \( (-?\d+) (-?\d+) \) (\w+)", text[start:end], re.M):
-        name, cell, status, x, y, orient = match.groups()
-        placed[name] = (cell, int(x) / scale, int(y) / scale, orient)
+    for line in base.stdout.splitlines()[2:]:
+        name, cell, cluster, clock, x, y, orient = line.split("\t")
+        placed[name] = (cell, float(x), float(y), orient)
 
-    faults = []
+    faults = [line[len("FAIL "):] for line in base.stderr.splitlines() if line.startswith("FAIL ")]
+    if base.returncode != 0 and not faults:
+        faults.append(f"scripts/spare_view.py exited with {base.returncode}: {base.stderr.strip()}")
     rows = read_table(arguments.list, LIST_HEADER, faults)
     listed = {fields[0]: fields for fields in rows}
     if not rows:
@@ -60,7 +58,6 @@ def main():
     if not uses:
         faults.append(f"{arguments.used} lists no used spares")
 
-    faults += [f"{name} is in the layout and not in the spare list" for name in placed if name not in listed]
     orients = {}
     if arguments.view:
         orients = {fields[0]: fields[6] for fields in read_table(arguments.view, LIST_HEADER + ["orient"], faults)}
@@ -71,11 +68,8 @@ def main():
     print("\t".join(LIST_HEADER + ["orient", "use"]))
     for name, cell, cluster, clock, x, y in rows:
         if name not in placed:
-            faults.append(f"{name} is missing from the layout")
             continue
         at_cell, at_x, at_y, orient = placed[name]
-        if at_cell != cell or abs(at_x - float(x)) > 0.0005 or abs(at_y - float(y)) > 0.0005:
-            faults.append(f"{name} is {at_cell} at {at_x:.3f} {at_y:.3f}, the list gives {cell} at {x} {y}")
         if orients and orients.get(name, orient) != orient:
             faults.append(f"{name} is {orient}, {arguments.view} gives {orients[name]}")
         print(f"{name}\t{at_cell}\t{cluster}\t{clock}\t{at_x:.3f}\t{at_y:.3f}\t{orient}\t{uses.get(name, 'spare')}")

@@ -12,23 +12,8 @@ done
 openroad="openroad -exit -no_init -no_splash"
 failed=0
 
-expect_failure() {
-  name=$1
-  message=$2
-  shift 2
-  log="$build/reports/check_cases/$name.log"
-  "$@" > "$log" 2>&1
-  status=$?
-  if [ "$status" -eq 0 ]; then
-    echo "MISS $name passed on its bad input"
-    failed=1
-  elif ! grep -q "$message" "$log"; then
-    echo "MISS $name failed without '$message' (exit $status), see $log"
-    failed=1
-  else
-    echo "ok   $name fails: $(grep -m1 "$message" "$log")"
-  fi
-}
+case_logs="$build/reports/check_cases"
+. scripts/expect_failure.sh
 
 expect_failure check_floorplan "IB0 .* target MY" \
   env DEF=tests/cases/bad_placement.def REPORT="$build/reports/check_cases/floorplan.txt" $openroad scripts/check_floorplan.tcl

@@ -22,23 +22,8 @@ spare_check="python3 scripts/check_spares.py --plan flow/spare_plan.tsv $lefs"
 floorplan="env BUILD=$fix GRADE=fast SPARES=1 SPARE_LIST=$spare_list USED_SPARES=$used"
 failed=0
 
-expect_failure() {
-  name=$1
-  message=$2
-  shift 2
-  log="$cases/$name.log"
-  "$@" > "$log" 2>&1
-  status=$?
-  if [ "$status" -eq 0 ]; then
-    echo "MISS $name passed on its bad input"
-    failed=1
-  elif ! grep -q "$message" "$log"; then
-    echo "MISS $name failed without '$message' (exit $status), see $log"
-    failed=1
-  else
-    echo "ok   $name fails: $(grep -m1 "$message" "$log")"
-  fi
-}
+case_logs="$cases"
+. scripts/expect_failure.sh
 
 # Without the fix's build and release 1.5's reports every case misses
 for file in "$layout" "$netlist" "$spare_list" "$release_chains"; do
