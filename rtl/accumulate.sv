@@ -9,13 +9,19 @@ module accumulate #(
   input  logic          a15_valid,
   input  logic          a15_last,
   input  logic          a15_inlier,
+  input  logic          a15_hit,
+  input  logic          a15_normal_pass,
+  input  logic          a15_distance_pass,
   input  logic [15:0]   a15_residual,
   input  logic [7:0]    a15_weight,
   input  logic [71:0]   a15_jacobian,
 
   output logic          acc_copy,
   output logic [1119:0] acc_result,
-  output logic [13:0]   acc_inliers
+  output logic [13:0]   acc_inliers,
+  output logic [13:0]   acc_normal_rejects,
+  output logic [13:0]   acc_distance_rejects,
+  output logic          acc_saturated
 );
 
   localparam int Terms = 28;
@@ -114,6 +120,8 @@ module accumulate #(
   logic                 acc_inlier_clear;
   logic                 acc_inlier_clk;
   logic [13:0]          acc_inlier_count;
+  logic                 acc_normal_reject;
+  logic                 acc_distance_reject;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -123,6 +131,8 @@ module accumulate #(
       acc_copy <= 1'b0;
       acc_lane_clear <= '0;
       acc_inlier_clear <= 1'b0;
+      acc_normal_reject <= 1'b0;
+      acc_distance_reject <= 1'b0;
     end else begin
       acc_operand_valid <= a15_valid & a15_inlier;
       acc_scaled_valid <= acc_operand_valid;
@@ -130,6 +140,8 @@ module accumulate #(
       acc_copy <= acc_final_delay[CopyDelay-2];
       acc_lane_clear <= {Lanes{acc_final_delay[CopyDelay-2]}};
       acc_inlier_clear <= acc_final_delay[CopyDelay-2];
+      acc_normal_reject <= a15_valid & a15_hit & ~a15_normal_pass;
+      acc_distance_reject <= a15_valid & a15_hit & ~a15_distance_pass;
     end
   end
 
@@ -146,6 +158,37 @@ module accumulate #(
   end
 
   assign acc_inliers = acc_inlier_count;
+
+  // GATE REJECT COUNTS
+
+  // Counted, copied and cleared with the inlier count. A hit that fails both
+  // tests counts in both.
+  logic        acc_normal_clk;
+  logic        acc_distance_clk;
+  logic [13:0] acc_normal_count;
+  logic [13:0] acc_distance_count;
+
+  clock_gate u_gate_normal_rejects (.clk(clk), .enable(acc_normal_reject | acc_inlier_clear | rst), .test_enable(dft_scan_en), .gated_clk(acc_normal_clk));
+  clock_gate u_gate_distance_rejects (.clk(clk), .enable(acc_distance_reject | acc_inlier_clear | rst), .test_enable(dft_scan_en), .gated_clk(acc_distance_clk));
+
+  always_ff @(posedge acc_normal_clk) begin
+    if (rst || acc_inlier_clear) begin
+      acc_normal_count <= '0;
+    end else begin
+      acc_normal_count <= acc_normal_count + 14'd1;
+    end
+  end
+
+  always_ff @(posedge acc_distance_clk) begin
+    if (rst || acc_inlier_clear) begin
+      acc_distance_count <= '0;
+    end else begin
+      acc_distance_count <= acc_distance_count + 14'd1;
+    end
+  end
+
+  assign acc_normal_rejects = acc_normal_count;
+  assign acc_distance_rejects = acc_distance_count;
 
   // MULTIPLIER LANES
 
@@ -276,6 +319,32 @@ module accumulate #(
         end
         acc_ring[Count-1] <= saturated;
       end
+    end
+
+    // Saturation flag of e, the last lane's last term. Within a tile no other term of that lane
+    // can reach the upper bound, so the lane's upper clamp is the clamp of e.
+    if (lane == Lanes - 1) begin : g_flag
+      logic acc_lane_saturated;
+      logic acc_result_saturated;
+
+      always_ff @(posedge clk) begin
+        if (rst || acc_lane_clear[lane]) begin
+          acc_lane_saturated <= 1'b0;
+        end else if (acc_lane_term_valid && sum > 41'sh0_7F_FFFF_FFFF) begin
+          acc_lane_saturated <= 1'b1;
+        end
+      end
+
+      // The lane's clear repeats the copy pulse, so this loads with the result registers
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          acc_result_saturated <= 1'b0;
+        end else if (acc_lane_clear[lane]) begin
+          acc_result_saturated <= acc_lane_saturated;
+        end
+      end
+
+      assign acc_saturated = acc_result_saturated;
     end
 
     for (genvar k = 0; k < Count; k++) begin : g_result

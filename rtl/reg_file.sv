@@ -43,10 +43,13 @@ module reg_file #(
   // RESULTS
   input  logic          acc_copy,
   input  logic [1119:0] acc_result,          // term t at [40t+39:40t]
-  input  logic [13:0]   acc_inliers
+  input  logic [13:0]   acc_inliers,
+  input  logic [13:0]   acc_normal_rejects,
+  input  logic [13:0]   acc_distance_rejects,
+  input  logic          acc_saturated
 );
 
-  localparam logic [31:0] ID_VALUE = {16'h5A1C, 8'h01, 5'b0, 3'(ASSOC_INTERVAL)};
+  localparam logic [31:0] ID_VALUE = {16'h5A1C, 8'h03, 5'b0, 3'(ASSOC_INTERVAL)};
 
   localparam logic [11:0] NORMAL_COS_RESET = 12'h6EE;
   localparam logic [31:0] DIST_SQ_RESET    = 32'h0001_0000;
@@ -437,6 +440,8 @@ module reg_file #(
 
   logic [39:0] result_term [28];
   logic [13:0] result_inliers;
+  logic [13:0] result_normal_rejects;
+  logic [13:0] result_distance_rejects;
   logic [15:0] result_tile;
   logic        result_enable;
   logic        result_clk;
@@ -455,9 +460,13 @@ module reg_file #(
     if (rst) begin
       result_inliers <= '0;
       result_tile    <= '0;
+      result_normal_rejects   <= '0;
+      result_distance_rejects <= '0;
     end else begin
       result_inliers <= acc_inliers;
       result_tile    <= tile_count - 16'd1;
+      result_normal_rejects   <= acc_normal_rejects;
+      result_distance_rejects <= acc_distance_rejects;
     end
   end
 
@@ -519,12 +528,15 @@ module reg_file #(
     end
   end
 
-  // Word 28 holds RESULT_INLIERS low and RESULT_TILE high, the others a term's halves.
+  // Word 28 holds RESULT_INLIERS low, with the saturation flag at bit 16, and RESULT_TILE high,
+  // word 29 the normal and distance rejects, the others a term's halves.
   assign result_index = access_addr[5:1];
 
   always_comb begin
     if (result_index == 5'd28) begin
-      result_value = access_addr[0] ? {16'b0, result_tile} : {18'b0, result_inliers};
+      result_value = access_addr[0] ? {16'b0, result_tile} : {15'b0, acc_saturated, 2'b0, result_inliers};
+    end else if (result_index == 5'd29) begin
+      result_value = access_addr[0] ? {18'b0, result_distance_rejects} : {18'b0, result_normal_rejects};
     end else if (access_addr[0]) begin
       result_value = {{24{result_padded[result_index][39]}}, result_padded[result_index][39:32]};
     end else begin
@@ -536,7 +548,7 @@ module reg_file #(
     case (access_addr[7:6])
       2'b00:   read_group_next = 2'd1;
       2'b01:   read_group_next = 2'd2;
-      2'b10:   read_group_next = (access_addr[5:0] <= 6'h39) ? 2'd3 : 2'd0;
+      2'b10:   read_group_next = (access_addr[5:0] <= 6'h3B) ? 2'd3 : 2'd0;
       default: read_group_next = 2'd0;
     endcase
   end

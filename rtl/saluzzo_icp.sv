@@ -80,6 +80,9 @@ module saluzzo_icp #(
   logic          acc_copy;
   logic [1119:0] acc_result;
   logic [13:0]   acc_inliers;
+  logic [13:0]   acc_normal_rejects;
+  logic          acc_saturated;
+  logic [13:0]   acc_distance_rejects;
 
   reg_port u_reg_port (
     .cfg_clk           (cfg_clk),
@@ -135,7 +138,10 @@ module saluzzo_icp #(
     .spacing_pulse     (spacing_pulse),
     .acc_copy          (acc_copy),
     .acc_result        (acc_result),
-    .acc_inliers       (acc_inliers)
+    .acc_inliers       (acc_inliers),
+    .acc_normal_rejects   (acc_normal_rejects),
+    .acc_distance_rejects (acc_distance_rejects),
+    .acc_saturated        (acc_saturated)
   );
 
   // RENDER
@@ -428,12 +434,18 @@ module saluzzo_icp #(
     .a15_valid    (a15_valid),
     .a15_last     (a15_last),
     .a15_inlier   (a15_inlier),
+    .a15_hit      (a15_hit),
+    .a15_normal_pass   (a15_normal_pass),
+    .a15_distance_pass (a15_distance_pass),
     .a15_residual (a15_residual),
     .a15_weight   (a15_weight),
     .a15_jacobian (a15_jacobian),
     .acc_copy     (acc_copy),
     .acc_result   (acc_result),
-    .acc_inliers  (acc_inliers)
+    .acc_inliers  (acc_inliers),
+    .acc_normal_rejects   (acc_normal_rejects),
+    .acc_distance_rejects (acc_distance_rejects),
+    .acc_saturated        (acc_saturated)
   );
 
 endmodule
