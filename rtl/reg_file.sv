@@ -49,7 +49,7 @@ module reg_file #(
   input  logic          acc_saturated
 );
 
-  localparam logic [31:0] ID_VALUE = {16'h5A1C, 8'h03, 5'b0, 3'(ASSOC_INTERVAL)};
+  localparam logic [31:0] ID_VALUE = {16'h5A1C, 8'h04, 5'b0, 3'(ASSOC_INTERVAL)};
 
   localparam logic [11:0] NORMAL_COS_RESET = 12'h6EE;
   localparam logic [31:0] DIST_SQ_RESET    = 32'h0001_0000;
@@ -182,7 +182,8 @@ module reg_file #(
   end
 
   // The request fields have been stable since before request_level rose, two or more
-  // clock cycles before access_start, so they are captured here without a synchronizer.
+  // clock cycles before access_start, and stay so until a cfg_clk cycle after it falls, so they
+  // are captured here without a synchronizer.
   assign access_enable = cfg_rst | access_start;
 
   clock_gate u_access_gate (
@@ -201,6 +202,20 @@ module reg_file #(
       access_write <= request_write;
       access_addr  <= request_addr;
       access_wdata <= request_wdata;
+    end
+  end
+
+  // A request that is pending while the core reset or its sweep runs was raised before the host
+  // could read the new reset's core reset seen bit, so its STATUS write does not clear that bit.
+  // The mark is set while the synchronized request meets the reset or the sweep, and ends when
+  // that request level falls, which a four-phase handshake does between any two accesses.
+  logic request_met_reset;
+
+  always_ff @(posedge clk) begin
+    if (cfg_rst | ~request_seen) begin
+      request_met_reset <= 1'b0;
+    end else if (rst | sweep_active) begin
+      request_met_reset <= 1'b1;
     end
   end
 
@@ -314,9 +329,10 @@ module reg_file #(
 
   assign clear_ready      = write_status & access_wdata[0];
   assign clear_overrun    = write_status & access_wdata[1];
-  assign clear_reset_seen = write_status & access_wdata[2];
+  assign clear_reset_seen = write_status & access_wdata[2] & ~request_met_reset;
 
-  // A copy wins over a clear in the same cycle, and so does the core reset.
+  // A copy wins over a clear in the same cycle, and so does the core reset. A clear of core reset
+  // seen whose request was pending during the core reset or its sweep is dropped (request_met_reset).
   always_ff @(posedge clk) begin
     if (rst) begin
       results_ready <= 1'b0;

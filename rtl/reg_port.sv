@@ -16,9 +16,9 @@ module reg_port (
   // CROSSING TO THE CORE CLOCK
   output logic        cfg_side_reset,   // synchronized configuration reset, active high
   output logic        request_level,
-  output logic        request_write,    // held while request_level is high
-  output logic [7:0]  request_addr,     // held while request_level is high
-  output logic [31:0] request_wdata,    // held while request_level is high
+  output logic        request_write,    // held from before request_level rises until a cycle after it falls
+  output logic [7:0]  request_addr,     // held as request_write
+  output logic [31:0] request_wdata,    // held as request_write
   input  logic        acknowledge_level,
   input  logic [31:0] read_data         // held while acknowledge_level is high
 );
@@ -76,8 +76,17 @@ module reg_port (
     request_delayed <= request_in;
   end
 
-  // Address, direction and data load only while no request is up, so they are stable for the core.
-  assign hold_enable = rst | ~request_level;
+  // Address, direction and data load only while no request is up and none was in the cycle before,
+  // so they are stable for the core from before the request level rises until a cfg_clk cycle after
+  // it falls. The configuration reset clears the level but not the fields: the core may still see
+  // the level for a few clk cycles and start the waiting access, which then takes the fields whole.
+  logic request_level_before;
+
+  always_ff @(posedge cfg_clk) begin
+    request_level_before <= request_level;
+  end
+
+  assign hold_enable = ~request_level & ~request_level_before;
 
   clock_gate u_hold_gate (
     .clk         (cfg_clk),
@@ -87,15 +96,9 @@ module reg_port (
   );
 
   always_ff @(posedge hold_clk) begin
-    if (rst) begin
-      request_write <= 1'b0;
-      request_addr  <= '0;
-      request_wdata <= '0;
-    end else begin
-      request_write <= reg_write;
-      request_addr  <= reg_addr;
-      request_wdata <= reg_wdata;
-    end
+    request_write <= reg_write;
+    request_addr  <= reg_addr;
+    request_wdata <= reg_wdata;
   end
 
   // ACKNOWLEDGE SYNCHRONIZER
