@@ -73,9 +73,10 @@ set_output_delay {*}$config -max 500 [get_ports {dft_scan_out[7]}]
 set_output_delay {*}$config -min 0 [get_ports {dft_scan_out[7]}]
 
 # CLOCK CROSSINGS
-# Only the register port crosses: its request and acknowledge levels pass two-flop synchronizers, and
-# address, write data and read data are held while the levels are up. A 1 ns bound on every path
-# between the clocks keeps the held words settled long before the synchronized level reads them.
+# Only the register port crosses: its request and acknowledge levels pass two-flop synchronizers. The
+# address and write data are held from before the request level rises until a cfg_clk cycle after it
+# falls, and the read data while the acknowledge level is up. A 1 ns bound on every path between the
+# clocks keeps the held words settled long before the synchronized level reads them.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 # Same bound toward cfg_clk, for the acknowledge level and the held read data
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
