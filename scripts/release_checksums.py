@@ -7,7 +7,8 @@ import sys
 # The files of each release layout that a rebuild must give byte for byte, with the stamp of the
 # stage that made them; the stamp's last line holds the thread count and the tool versions. Release
 # 1.5's final DEF holds its fill, and its spare list is the hand-off view of the spare cells. Release
-# 1.6 adds its own spare list, with the used spares marked, and its mask change list.
+# 1.6 adds its own spare list, with the used spares marked, and its mask change list. From release
+# 1.7 on, the build folder holds one release, so a comparison names the releases that it checks.
 RELEASES = [
     ("release_1_2", "synth.stamp", ["synth/saluzzo_icp.v"]),
     ("release_1_2", "final.stamp", ["pnr/7_final.def", "pnr/7_final.v", "views/saluzzo_icp.func.sdc", "views/saluzzo_icp.shift.sdc"]),
@@ -25,6 +26,9 @@ RELEASES = [
                                         "saturation_flag/views/saluzzo_icp.func.sdc", "saturation_flag/views/saluzzo_icp.shift.sdc",
                                         "saturation_flag/views/saluzzo_icp_spares.tsv",
                                         "saturation_flag/views/saluzzo_icp_mask_changes.tsv"]),
+    ("release_1_7", "synth.stamp", ["synth/saluzzo_icp.v"]),
+    ("release_1_7", "final.stamp", ["pnr/7_final.def", "pnr/7_final.v", "views/saluzzo_icp.func.sdc", "views/saluzzo_icp.shift.sdc",
+                                    "views/saluzzo_icp_spares.tsv"]),
 ]
 
 
@@ -66,7 +70,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--table", required=True)
     parser.add_argument("--write", action="store_true", help="write the rows of --releases from the build into the table")
-    parser.add_argument("--releases", help="comma-separated releases to write, with --write (default: all)")
+    parser.add_argument("--releases", help="comma-separated releases to write or compare (default: all)")
     parser.add_argument("--source", default="", help="what built the layouts, for the table's comment when written")
     parser.add_argument("--report", help="also write the build's rows here when comparing")
     args = parser.parse_args()
@@ -93,7 +97,7 @@ def main():
         print("wrote %d rows to %s" % (len(lines), args.table))
         return
 
-    # Every release that the table holds is compared, each with all of its files
+    # Every release that the table holds, or each one named, is compared with all of its files
     expected = read_table(args.table)
     releases = []
     for line in expected:
@@ -102,6 +106,13 @@ def main():
             sys.exit("FAIL %s: unknown release %s" % (args.table, release))
         if release not in releases:
             releases.append(release)
+    if args.releases:
+        named = args.releases.split(",")
+        missing = [release for release in named if release not in releases]
+        if missing:
+            sys.exit("FAIL %s holds no rows of %s" % (args.table, ", ".join(missing)))
+        releases = named
+        expected = [line for line in expected if line.split("\t")[0] in named]
     lines = ["\t".join(row) for row in rows_of(args.build, releases)]
     if args.report:
         with open(args.report, "w") as report:
@@ -124,7 +135,7 @@ def main():
             failed += 1
     absent = [release for release in known if release not in releases]
     if absent:
-        print("not in the table, so not compared: %s" % ", ".join(absent))
+        print("not compared: %s" % ", ".join(absent))
     if failed:
         print("FAIL %d of %d rows differ from %s" % (failed, len(expected_keys), args.table))
         sys.exit(1)

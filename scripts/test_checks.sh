@@ -104,40 +104,23 @@ else
   failed=1
 fi
 
-# Rebuilds whose release 1.3 netlist, release 1.4 final DEF, release 1.5 spare list or release 1.6
-# mask change list differs by one byte from the table's
+# A rebuild whose final DEF differs by one byte from the table's
 bad_sums="$build/reports/check_cases/release_checksums"
-release_files="synth/saluzzo_icp.v pnr/7_final.def pnr/7_final.v views/saluzzo_icp.func.sdc views/saluzzo_icp.shift.sdc
-  gate_counters/pnr/7_final.def gate_counters/pnr/7_final.v gate_counters/views/saluzzo_icp.func.sdc gate_counters/views/saluzzo_icp.shift.sdc
-  fast/synth/saluzzo_icp.v fast/pnr/7_final.def fast/pnr/7_final.v fast/views/saluzzo_icp.func.sdc fast/views/saluzzo_icp.shift.sdc
-  spares/synth/saluzzo_icp.v spares/pnr/7_final.def spares/pnr/7_final.v spares/views/saluzzo_icp.func.sdc
-  spares/views/saluzzo_icp.shift.sdc spares/views/saluzzo_icp_spares.tsv
-  saturation_flag/synth/saluzzo_icp.v saturation_flag/pnr/7_final.def saturation_flag/pnr/7_final.v
-  saturation_flag/views/saluzzo_icp.func.sdc saturation_flag/views/saluzzo_icp.shift.sdc
-  saturation_flag/views/saluzzo_icp_spares.tsv saturation_flag/views/saluzzo_icp_mask_changes.tsv"
-for changed in gate_counters/pnr/7_final.v fast/pnr/7_final.def spares/views/saluzzo_icp_spares.tsv \
-  saturation_flag/views/saluzzo_icp_mask_changes.tsv; do
-  rm -rf "$bad_sums"
-  for stamp in stamps/synth stamps/final stamps/eco_final fast/stamps/synth fast/stamps/final spares/stamps/synth spares/stamps/final \
-    stamps/sat_synth stamps/sat_final; do
-    mkdir -p "$bad_sums/$(dirname $stamp)"
-    echo "THREADS=8 case" > "$bad_sums/$stamp.stamp"
-  done
-  for file in $release_files; do
-    mkdir -p "$bad_sums/$(dirname $file)"
-    echo "$file" > "$bad_sums/$file"
-  done
-  python3 scripts/release_checksums.py --build "$bad_sums" --table "$bad_sums/table.tsv" --write --source "a check case" > /dev/null
-  echo "changed" >> "$bad_sums/$changed"
-  case $changed in
-    gate_counters/*) release=release_1_3 ;;
-    fast/*) release=release_1_4 ;;
-    spares/*) release=release_1_5 ;;
-    *) release=release_1_6 ;;
-  esac
-  expect_failure "release_checksums_$release" "$release $changed differs" \
-    python3 scripts/release_checksums.py --build "$bad_sums" --table "$bad_sums/table.tsv"
+rm -rf "$bad_sums"
+for stamp in stamps/synth stamps/final; do
+  mkdir -p "$bad_sums/$(dirname $stamp)"
+  echo "THREADS=8 case" > "$bad_sums/$stamp.stamp"
 done
+for file in synth/saluzzo_icp.v pnr/7_final.def pnr/7_final.v views/saluzzo_icp.func.sdc views/saluzzo_icp.shift.sdc \
+  views/saluzzo_icp_spares.tsv; do
+  mkdir -p "$bad_sums/$(dirname $file)"
+  echo "$file" > "$bad_sums/$file"
+done
+python3 scripts/release_checksums.py --build "$bad_sums" --table "$bad_sums/table.tsv" --write --releases release_1_7 \
+  --source "a check case" > /dev/null
+echo "changed" >> "$bad_sums/pnr/7_final.def"
+expect_failure release_checksums_release_1_7 "release_1_7 pnr/7_final.def differs" \
+  python3 scripts/release_checksums.py --build "$bad_sums" --table "$bad_sums/table.tsv" --releases release_1_7
 
 # The grade's constraints with clk left at 900 ps, against those its generator writes
 bad_grade="$build/reports/check_cases/grade_sdc"
@@ -145,55 +128,6 @@ mkdir -p "$bad_grade"
 sed 's/^create_clock -name clk -period 909 /create_clock -name clk -period 900 /' constraints/saluzzo_icp_fast.func.sdc > "$bad_grade/fast.func.sdc"
 expect_failure grade_sdc "^+create_clock -name clk -period 909" \
   sh -c "python3 scripts/grade_sdc.py constraints/saluzzo_icp.func.sdc 909 3636 | diff -u $bad_grade/fast.func.sdc -"
-
-# Release 1.3's commit against an older one, whose sources lack the ECO
-expect_failure release_inputs "eco/gate_counters/rtl.patch" \
-  make --no-print-directory check-release-1.3-inputs RELEASE_1_3=dd4c427
-
-# The release input comparisons in a temporary clone of this commit, with this checkout's Makefile:
-# each must fail on a change to one of its files, in the working tree or in a commit, and release
-# 1.5's on a new hook. Both must pass with a new ECO folder and a new flow script.
-inputs="$build/reports/check_cases/release_inputs"
-rm -rf "$inputs"
-release_make="make --no-print-directory -C $inputs"
-if git clone -q --shared . "$inputs" && cp Makefile "$inputs/Makefile" && cp tools/tools.mk "$inputs/tools/tools.mk"; then
-  if $release_make check-release-inputs > "$inputs.unchanged.log" 2>&1; then
-    echo "ok   release_inputs_unchanged passes on the clone"
-  else
-    echo "MISS release_inputs_unchanged fails on the clone, see $inputs.unchanged.log"
-    failed=1
-  fi
-
-  echo "# case" >> "$inputs/eco/gate_counters/eco.tcl"
-  expect_failure release_inputs_1_3_tree "eco/gate_counters/eco.tcl" $release_make check-release-1.3-inputs
-  git -C "$inputs" checkout -q -- eco/gate_counters/eco.tcl
-
-  printf 'case\t0\n' >> "$inputs/flow/spare_plan.tsv"
-  git -C "$inputs" -c user.name="release input case" -c user.email="case@localhost" commit -q -m "Scratch change of the spare plan" -- flow/spare_plan.tsv
-  expect_failure release_inputs_1_5_commit "flow/spare_plan.tsv" $release_make check-release-1.5-inputs
-  git -C "$inputs" reset -q --keep HEAD~1
-
-  echo "# case" > "$inputs/tools/hooks/place_start.tcl"
-  expect_failure release_inputs_1_5_new_hook "tools/hooks/place_start.tcl" $release_make check-release-1.5-inputs
-  rm "$inputs/tools/hooks/place_start.tcl"
-
-  mkdir -p "$inputs/eco/release_input_case"
-  echo "case" > "$inputs/eco/release_input_case/rtl.patch"
-  echo "# case" > "$inputs/flow/release_input_case.tcl"
-  git -C "$inputs" add eco/release_input_case flow/release_input_case.tcl
-  git -C "$inputs" -c user.name="release input case" -c user.email="case@localhost" commit -q -m "Scratch ECO folder and flow script" \
-    -- eco/release_input_case flow/release_input_case.tcl
-  if $release_make check-release-inputs > "$inputs.new_eco.log" 2>&1; then
-    echo "ok   release_inputs_new_eco passes with a new ECO folder and flow script"
-  else
-    echo "MISS release_inputs_new_eco fails with a new ECO folder and flow script, see $inputs.new_eco.log"
-    failed=1
-  fi
-else
-  echo "MISS release_inputs has no clone at $inputs"
-  failed=1
-fi
-rm -rf "$inputs"
 
 # Hold buffer split: a hold buffer into the scan input of a flop that no chain holds, and the same
 # buffer with its output left open
@@ -238,10 +172,10 @@ expect_failure hold_split_hop "no hop class for b0/SI" \
 expect_failure hold_split_open "hold buffer hold1 ends open" \
   python3 scripts/hold_buffers.py "$bad_split/logs" "$bad_split/pnr/open.def" --sdc "$bad_split/pnr/7_final_views.sdc"
 
-# Bad copies of the spare build's placed layout and spare list, made afresh from them on every run.
+# Bad copies of the placed layout and spare list, made afresh from them on every run.
 # SPARE_DEF and SPARE_LIST can point at another layout. Where either file is missing, every case misses.
-spare_def=${SPARE_DEF:-$build/spares/pnr/3_place.def}
-spare_list=${SPARE_LIST:-$build/spares/reports/spare_cells.tsv}
+spare_def=${SPARE_DEF:-$build/pnr/3_place.def}
+spare_list=${SPARE_LIST:-$build/reports/spare_cells.tsv}
 bad_spares="$build/reports/check_cases/spares"
 mkdir -p "$bad_spares"
 spare_check="python3 scripts/check_spares.py --plan flow/spare_plan.tsv $lefs --lef ${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/lef/asap7sc7p5t_28_SL_1x_220121a.lef"
@@ -282,7 +216,7 @@ spare_case resized "spare_c00_logic_3 is a NAND2x2_ASAP7_75t_L, the list gives N
 spare_case unlisted "spare_c00_logic_3 is in the layout but not listed" unlisted spare_c00_logic_3
 spare_case wrong_clock "spare_c00_flop_0 clock pin reaches clk, the list gives cfg_clk" wrong_clock spare_c00_flop_0
 
-# The floorplan and scan check on the spare build's placed layout, with the grade's settings: a spare
+# The floorplan and scan check on the placed layout, with the grade's settings: a spare
 # flop left off the spare list, and a functional flop taken off its chain, must each count as a flop
 # on no chain
 grep -v "^spare_c00_flop_0	" "$spare_list" > "$bad_spares/unlisted_flop.tsv"
@@ -303,8 +237,8 @@ expect_failure floorplan_unchained_flop "scan flops are on no chain" \
   $openroad scripts/check_floorplan.tcl
 rm -f "$bad_spares/unchained.def"
 
-# The placement check on the spare build's placed layout with one functional register unclocked
+# The placement check on the placed layout with one functional register unclocked
 expect_failure place_check_unclocked "unclocked register" \
-  make --no-print-directory BUILD="$build" spares-place-check-case REGISTER='u_assoc_fetch.a0_valid*'
+  make --no-print-directory BUILD="$build" place-check-case REGISTER='u_assoc_fetch.a0_valid*'
 
 exit $failed

@@ -1,15 +1,27 @@
 include = "signoff/saluzzo_icp.limits.toml"
-design = "design.json"
+design = "build/design.json"
 
 [files]
 synth = "build/synth/saluzzo_icp.v"
 def = "build/pnr/7_final.def"
 gds = "build/pnr/7_final.gds"
 
+# SLOT OF RELEASE 1.2
+# Release 1.7 is laid out anew in release 1.2's die, with its pins as they are. The slot is the die
+# and pins of release 1.2's final layout, written from its pin table.
+[frozen]
+start = "flow/slot.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.7 takes release 1.2's slot in the SoC, so its outline, ports and pins stay those of release 1.2's layout"
+
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/saluzzo_icp.func.sdc"]
+sdc = ["constraints/saluzzo_icp_fast.func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -57,7 +69,7 @@ reason = "the held configuration reset, a single cfg_clk flop, enters its own re
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.request_write*", "u_reg_port.request_addr*", "u_reg_port.request_wdata*"]
-reason = "held from before the request level rises until the acknowledge is seen, and read on clk only after the request synchronizer"
+reason = "held from before the request level rises until a cfg_clk cycle after it falls, and read on clk only after the request synchronizer"
 
 [[crossing]]
 scheme = "qualified"
