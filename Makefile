@@ -49,7 +49,7 @@ INPUTS_place = $(PNR_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl fl
 INPUTS_cts = $(PNR_DIR)/3_place.odb flow/cts.tcl flow/repair.tcl flow/stage_skew.tcl flow/stage_procs.tcl $(SETTINGS) $(STAGE_HOOKS)
 INPUTS_route = $(PNR_DIR)/4_cts.odb flow/route.tcl flow/repair.tcl $(SETTINGS) $(STAGE_HOOKS)
 INPUTS_trim = $(PNR_DIR)/5_route.odb flow/trim.tcl flow/incremental.tcl flow/repair.tcl flow/stage_trim.tcl flow/stage_procs.tcl $(SETTINGS) $(STAGE_HOOKS)
-INPUTS_eco = $(PNR_DIR)/5_trim.odb flow/eco.tcl flow/incremental.tcl flow/repair.tcl flow/stage_procs.tcl $(SETTINGS) $(STAGE_HOOKS)
+INPUTS_eco = $(PNR_DIR)/5_trim.odb flow/eco.tcl flow/incremental.tcl flow/repair.tcl flow/stage_procs.tcl flow/port_skew.tcl $(SETTINGS) $(STAGE_HOOKS)
 INPUTS_final = $(PNR_DIR)/6_eco.odb flow/final.tcl $(wildcard flow/stream_gds.*) $(SETTINGS) $(STAGE_HOOKS)
 
 # SPARE CELLS

@@ -55,6 +55,16 @@ with_scan_enable_free {
 }
 report_checks -path_delay min_max -group_path_count 5 -format end
 
+# PORT SKEW
+# The ECO stage also edits where a port register's clock lies outside the
+# port skew window.
+set port_outliers {}
+if {!$stage_trim} {
+  source flow/stage_procs.tcl
+  source flow/port_skew.tcl
+  set port_outliers [port_skew_outliers $block]
+}
+
 # STAGE BALANCE
 # The trim stage edits only when the association stages spread over its
 # window, and the ECO stage only where a check fails.
@@ -66,7 +76,8 @@ if {$stage_trim} {
   set needed [expr {$stage_spread_before > $trim_window}]
 } else {
   set needed [expr {[dict get $before setup_wns] < 0 || [dict get $before hold_wns] < 0
-    || [dict get $before slew] > 0 || [dict get $before capacitance] > 0 || [dict get $before fanout] > 0}]
+    || [dict get $before slew] > 0 || [dict get $before capacitance] > 0 || [dict get $before fanout] > 0
+    || [llength $port_outliers] > 0}]
 }
 if {!$needed} {
   puts "$stage_name: nothing to do, the database is kept as it is"
@@ -104,6 +115,9 @@ foreach inst [$block getInsts] {
 # EDITS
 remove_fillers
 global_route -start_incremental
+if {[llength $port_outliers] > 0} {
+  pad_scan_hops [move_port_clocks $block $port_outliers]
+}
 
 if {$stage_trim} {
   set trim_clocks $stage_clock_delays
