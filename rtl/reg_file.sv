@@ -205,6 +205,12 @@ module reg_file #(
     end
   end
 
+  // The fields come from cfg_clk without a synchronizer, so they must hold at every clk edge at which
+  // the synchronized request stays high.
+  request_fields_held: assert property (@(posedge clk) disable iff (cfg_rst)
+    request_seen && $past(request_seen) |-> $stable({request_write, request_addr, request_wdata}))
+    else $error("register request fields moved under a synchronized request");
+
   // A request that is pending while the core reset or its sweep runs was raised before the host
   // could read the new reset's core reset seen bit, so its STATUS write does not clear that bit.
   // The mark is set while the synchronized request meets the reset or the sweep, and ends when
