@@ -26,6 +26,13 @@ requirements, the project and the request for them (rows B1 to B5).
 The saturation flag of release 1.6 was reviewed in the same way from the
 requirements, the project and the request for it (rows G1 to G6).
 
+Rows P1 and P2 are faults of the register port in releases 1.2 to 1.6,
+each shown by a failing case on release 1.6's RTL and mended in release
+1.7. The tests named there are in release 1.7's bench, which is release
+1.2's bench with the bench patches of releases 1.3, 1.6 and 1.7 applied.
+The make targets named in the rows of releases 1.3 to 1.6 are those of
+commit 1d4cee2, where those releases are built.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 32 20
@@ -40,11 +47,19 @@ requirements, the project and the request for it (rows G1 to G6).
        a two-cycle depth test the tile took 2,048 cycles against 1,365.
      - critical
      - Bank (row + col)[1:0], so a column spreads over four banks; queue
-       of 32 entries, credit counts the surfel taken this cycle. A cluster
-       on one pixel stays bounded at 0.5 per cycle, as specified.
+       of 32 entries, credit counts the surfel taken this cycle. Tiles
+       spread over the bank classes meet the requirement's 0.75 surfels a
+       cycle. A tile with more than about two thirds of its surfels on
+       pixels of one bank class still misses it, because a depth test
+       holds its single-port bank for two cycles, and 1,024 surfels on one
+       pixel take 2,070 cycles (0.49 surfels a cycle). This case stays
+       open.
      - ``render_cases``: one-column tiles in random, near-to-far and
        far-to-near order, pole and wall runs, 75% in one column, each
-       holding ``render_cycles`` to 1,365
+       holding ``render_cycles`` to 1,365. ``workload``: the render
+       figure of the sign-off's goal is the slower of 1,024 surfels on one
+       pixel and 1,024 on pixels of one bank class (2,070 cycles), so the
+       goal fails and stands in the pending list as a miss
    * - R2
      - Results read over 912 ns were overwritten by the next short tile,
        and a 40-bit term incremented between its two halves read torn.
@@ -508,3 +523,33 @@ requirements, the project and the request for it (rows G1 to G6).
        with 039f4c8, and every input of releases 1.2 to 1.5 with 8cfa310.
      - ``make check-release-inputs`` on the release commit; its bad cases
        in ``scripts/test_checks.sh``
+   * - P1
+     - After a ``STATUS`` clear of core reset seen, a 20-cycle core reset,
+       and a second clear raised 5 cycles into that reset, the access
+       waited out the reset and the sweep and then cleared the bit:
+       ``STATUS`` read 0x10 where the reset must win (0x14).
+     - major
+     - The clk side marks a request that is pending while the core reset
+       or its sweep runs, until its level falls; a marked write does not
+       clear the bit (interface specification, Where requests meet).
+     - ``core_reset``: the clear raised 5, 17, 26, 1,044 and 2,049 cycles
+       after ``rst_n`` falls must leave 0x14, a later clear must give
+       0x10; on release 1.6's RTL the five raises fail
+   * - P2
+     - A configuration reset cleared the held address, direction and data
+       at the cfg_clk edge that cleared the request level, while the clk
+       synchronizer still showed the level, so a write waiting for the
+       sweep's end could start and take a mix of old and cleared fields
+       (with the crossing's delays inside its 1 ns bound, a ``STATUS``
+       write of 0x4 that the host never made).
+     - major
+     - The held fields leave the configuration reset and load only while
+       the request level is low and was low a cfg_clk cycle before
+       (interface specification, Resets; design plan, crossing table).
+     - an assertion in the register file's RTL that the fields hold at
+       every clk edge at which the synchronized request stays high (the
+       sign-off's bench rules keep the bench out of the design), and
+       ``cfg_reset``: the reset placed one clk cycle apart from 16 before
+       to 8 after the sweep's end, 25 placements, each checking the
+       configuration words and ``STATUS`` afterwards; on release 1.6's
+       RTL with the assertion added, the run stops on it

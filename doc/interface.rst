@@ -13,8 +13,10 @@ All times in cycles are cycles of ``clk`` unless stated otherwise.
 Several builds are specified. Release 1.3 is release 1.2 with a count of
 gate rejects per tile in the results, made as an ECO. Releases 1.4 and 1.5
 have the function of release 1.3, and release 1.6 adds a flag for a clamp
-of the weighted squared error, also made as an ECO. The builds differ only
-as `Builds`_ gives.
+of the weighted squared error, also made as an ECO. Release 1.7 has the
+function of release 1.6 and two register port rules of its own, for a
+``STATUS`` clear during a core reset and for the request fields under a
+configuration reset. The builds differ only as `Builds`_ gives.
 
 Ports
 -----
@@ -238,7 +240,8 @@ Pair record
      - unsigned Q1.7; 0 unless inlier
    * - [63:56]
      - tile
-     - bits [7:0] of the tile counter during the pixel's associate phase
+     - bits [7:0] of the tile counter when the pixel is classified; a pixel
+       after a tile's last pixel carries the next tile's number
 
 A skipped pixel's record has every field 0 except ``skipped`` and
 ``tile``.
@@ -277,7 +280,8 @@ overlap, because both use the same memories.
 After the associate phase the block returns to render. ``map_ready`` is 1
 exactly while the phase is associate, delayed by its output register.
 ``surfel_ready`` can be 1 only in the render phase, and only until the
-surfel with ``surfel_last`` has been taken.
+surfel with ``surfel_last`` has been taken. The sweep ends, and the render
+phase begins, at most 2,051 cycles after ``rst_n`` rises.
 
 Render
 ~~~~~~
@@ -321,18 +325,26 @@ the smallest {key, ID} of the surfels rendered at that pixel, whatever
 their order, and is invalid where none was.
 
 The render queue holds 32 surfels between the projection and the index
-banks. ``surfel_ready`` is 1 when the queue has room for every surfel in
-the projection and one more. A depth test holds its bank for two cycles;
-in each cycle the oldest queued surfel whose bank is free is issued. A
-cycle in which the queue holds a surfel and none is issued increments the
-render-conflict counter.
+banks. Outside and dropped surfels do not enter it. ``surfel_ready`` is 1
+when the queue has room for every surfel in the projection and one more. A
+depth test holds its bank for two cycles; in each cycle the oldest queued
+surfel whose bank is free is issued. A cycle in which the queue holds a
+surfel and none is issued increments the render-conflict counter.
 
-Render rate. A tile of 1,024 surfels takes at most 1,365 cycles from the
-first surfel taken to ``map_ready`` when its surfels spread over the bank
-classes, as in a one-column tile in any depth order, a run from one pole or
-wall, or a tile with 75% of its surfels in one column. Surfels on pixels of
-a single bank class are limited to one every two cycles by the two-cycle
-depth test, so a cluster on one pixel renders at 0.5 surfels per cycle.
+Render rate. The requirement is that rendering sustains at least 0.75
+surfels per cycle over a tile despite index-bank conflicts, which is 1,365
+cycles for 1,024 surfels from the first surfel taken to ``map_ready``
+rising, whatever the tile. The design meets it when the surfels spread over
+the bank classes, as in a one-column tile in any depth order, a run from
+one pole or wall, or a tile with 75% of its surfels in one column. It
+misses it for tiles that crowd one bank class. Because a depth test holds
+its bank for two cycles, the surfels on pixels of one bank class are issued
+at most one every two cycles, so a tile with more than about two thirds of
+its surfels in one class takes more than 1,365 cycles. Such tiles come from
+a close object or a surface seen along one ray. 1,024 surfels on one pixel,
+or on pixels of their own in one bank class, take 2,070 cycles (0.49
+surfels a cycle), and the spread tile of the bench's workload run takes
+1,051 cycles.
 
 Associate
 ~~~~~~~~~
@@ -345,7 +357,9 @@ register, so a pixel on the pixel ports in cycle n has its record on
 ``pair_valid`` and ``pair_data`` in cycle n + 17. Records appear in the
 order of their pixels.
 
-A taken pixel is classified in this order:
+A pixel on the pixel ports in cycle n is classified by the phase that
+``map_ready`` shows in cycle n + 2. A taken pixel is classified in this
+order:
 
 1. Spacing error: it comes fewer than ``ASSOC_INTERVAL`` cycles after the
    previous taken pixel. It is skipped and counted as a spacing error.
@@ -457,7 +471,9 @@ saturation flag (release 1.6) and the tile number are copied into the
 result registers, the results-ready bit is set, and the accumulators, the
 counts and the flag restart from 0. The copied flag includes the clamp of
 the tile's last pixel. If the results-ready bit was already set and is not
-cleared in the same cycle, the overrun bit is set as well.
+cleared in the same cycle, the overrun bit is set as well. Results ready is
+set at most ``ASSOC_INTERVAL`` + 22 cycles (26 at an interval of 4) after
+the tile's last pixel is on the pixel ports.
 
 Registers
 ---------
@@ -467,13 +483,16 @@ The register port is a four-phase handshake on ``cfg_clk``. The host sets
 holds all four until it sees ``reg_ack`` high. ``reg_rdata`` then holds the
 read value, or 0 after a write. The host lowers ``reg_req``, and the block
 lowers ``reg_ack``. The host starts no new request until it has seen
-``reg_ack`` low. The access itself is performed on ``clk``, so one access
-takes a few cycles of each clock.
+``reg_ack`` low. The access itself is performed on ``clk``. Outside a core
+reset, its sweep and a configuration reset, ``reg_ack`` rises at most 9
+``cfg_clk`` cycles after ``reg_req`` rises.
 
 Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
 Writes to read-only fields are ignored. Signed fields read back sign
 extended to 32 bits, other fields zero extended. Counters count from the
-core reset and wrap.
+core reset and wrap. A counter shows an event at most 3 cycles after its
+pixel is on the pixel ports or its surfel is taken, and a render-conflict
+cycle 2 cycles after that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -604,6 +623,10 @@ Builds
      - 0x03
      - reject counts of the result tile
      - saturation flag of the result tile
+   * - release 1.7
+     - 0x04
+     - reject counts of the result tile
+     - saturation flag of the result tile
 
 Software tells the builds apart by the version. It reads the reject counts
 only from version 0x02 on, and the saturation flag only from version 0x03.
@@ -612,7 +635,15 @@ result registers. They are copied with the inlier count at the tile's end
 and hold until the next tile's end, so the host reads them in the same
 window as the other results. The next copy overwrites them even while
 results ready is still set, and then sets overrun. Only the core reset
-clears them. Everything else in this document holds for every build.
+clears them.
+
+The rules for a ``STATUS`` write whose request is pending during a core
+reset (`Where requests meet`_) and for the held request fields under a
+configuration reset (`Resets`_) hold from version 0x04 on. In earlier
+builds such a write clears core reset seen after the sweep, and an access
+that starts as the configuration reset arrives can take a partly cleared
+address, direction or data. Everything else in this document holds for
+every build.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -625,10 +656,14 @@ Where requests meet
    * - Threshold write during association
      - Applies from some pixel on; which pixel is free, and one pixel can
        see the old value of one threshold and the new value of another.
-       Software writes thresholds between tiles.
+       Software writes thresholds between tiles. A threshold write raised
+       after results ready is set and acknowledged before the next tile's
+       first pixel applies to every pixel of that tile.
    * - Ring table write during render
      - Applies from some surfel on; which surfel is free. Software writes
-       the ring table between tiles.
+       the ring table between tiles. A ring table write raised after
+       ``map_ready`` rises and acknowledged before the next tile's first
+       surfel is taken applies to every surfel of that tile.
    * - Result read during accumulation
      - Reads the result registers of the previous tile, never the running
        accumulators or counts.
@@ -641,8 +676,13 @@ Where requests meet
      - The copy wins: results ready stays 1, and overrun is not set.
    * - ``STATUS`` write clearing overrun in the cycle a copy sets it
      - The copy wins: overrun stays 1.
-   * - ``STATUS`` write clearing core reset seen during a core reset
-     - The reset wins: the bit stays 1.
+   * - ``STATUS`` write clearing core reset seen, performed during a core
+       reset or with its request pending while a core reset or its sweep
+       runs
+     - The reset wins: the bit stays 1. A request is pending from the time
+       the ``clk`` side sees it, at most 4 ``cfg_clk`` and 3 ``clk`` cycles
+       after ``reg_req`` rises, until it is performed. A request that waits
+       for the sweep's end is pending through it.
    * - Counter read in the cycle it increments
      - Returns the old or the new value; which is free.
    * - Register request during a core reset or sweep
@@ -682,7 +722,8 @@ Core reset alone (``rst_n``):
   registers, ``STATUS`` bits 0 and 1, the tile counter and all counters, and
   drops every record in flight;
 - sets the core-reset-seen bit, which stays set until a write of 1 clears
-  it;
+  it (see `Where requests meet`_ for a write that waited through the
+  reset);
 - restarts the sweep, so ``surfel_ready`` and ``map_ready`` stay 0 for
   2,048 cycles and more after the release;
 - leaves the configuration registers (``NORMAL_COS``, ``DIST_SQ``,
@@ -693,14 +734,24 @@ Core reset alone (``rst_n``):
 
 Configuration reset alone (``cfg_rst_n``):
 
-- clears the request, address and data registers on ``cfg_clk`` and
-  lowers ``reg_ack``;
+- clears the request level and the read data on ``cfg_clk`` and lowers
+  ``reg_ack``. The held address, direction and write data are not cleared.
+  They load only while the request level is low and was low in the
+  ``cfg_clk`` cycle before, so they hold from before the request level
+  rises until at least one ``cfg_clk`` cycle after it falls, whether it
+  falls after the acknowledge or by this reset;
 - reaches ``clk`` through the held ``cfg_clk`` reset, so the ``clk`` side
   is released only after the ``cfg_clk`` side has been released and the
   request level is already low, and the ``cfg_clk`` side starts a new
   access only after it has seen the reset acknowledge level of the ``clk``
-  side. An access that the core side has not yet performed is abandoned;
-  none is performed, or repeated, after the release without a new request.
+  side. The ``clk`` side can still start a waiting access (one held back
+  by the sweep, for example) in the few ``clk`` cycles before the cleared
+  request level and the reset reach it. Such an access is performed whole
+  with the host's address, direction and data and is not acknowledged. A
+  write to a configuration register made this way is then overwritten by
+  the reset, so only a ``STATUS`` write has an effect. Every other access
+  that has not been performed is abandoned, and nothing else is written.
+  None is performed, or repeated, after the release without a new request.
   An access that the host abandons by lowering ``reg_req`` with the reset
   is not acknowledged from then on. A request level that is still high when the pin
   is released is ignored until the host has lowered it, so the host lowers

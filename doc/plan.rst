@@ -230,10 +230,20 @@ synthesis gave the area. The placed design came nearest the planned
 50,000 cells at an interval of 4, so ``ASSOC_INTERVAL`` is 4 and
 association takes 32,768 cycles per tile. The counts of the values tried
 are kept with the run records.
-Rendering sustains at least 0.75 surfels per cycle (1,024 surfels in at
-most 1,365 cycles) for surfels spread over the bank classes. Surfels that
-crowd pixels of one bank class are bounded at 0.5 per cycle by the
-two-cycle depth test in a single-port bank.
+
+The requirement asks rendering to sustain at least 0.75 surfels per cycle
+over a tile despite index-bank conflicts, with no condition on the tile,
+which is 1,024 surfels in 1,365 cycles. The design meets it only when the
+surfels spread over the four bank classes, and misses it otherwise. A
+depth test holds its single-port index bank for two cycles, so the surfels
+on pixels of one bank class are issued at most one every two cycles, and a
+tile with more than about two thirds of its surfels in one class takes
+more than 1,365 cycles. Such tiles come from a close object or a surface
+seen along one ray. 1,024 surfels on one pixel, or on pixels of their own
+in one bank class, take 2,070 cycles from the first surfel taken to
+``map_ready`` rising (0.49 surfels a cycle), while the spread tile of the
+bench's workload run takes 1,051 cycles. The miss stays open (design
+review, row R1).
 
 Memories
 --------
@@ -292,8 +302,8 @@ handshake and the configuration reset:
    * - request level, cfg_clk to clk
      - ``sync_2ff``
    * - address, write flag, write data, cfg_clk to clk
-     - held while the request level is up, used only after the
-       synchronized request
+     - held from before the request level rises until a cfg_clk cycle
+       after it falls, used only after the synchronized request
    * - acknowledge level, clk to cfg_clk
      - ``sync_2ff``
    * - read data, clk to cfg_clk
@@ -310,8 +320,20 @@ the clk copy is taken from that held reset, a single register. The clk side
 is therefore reset for 16 cycles or more even after a one-cycle pulse, and
 released only after the cfg_clk side has cleared its request level and seen
 the cleared acknowledge level, so a short configuration reset can not let
-an old request be served after the registers were reset. Every
-path between the clocks is bounded at 1.0 ns.
+an old request be served after the registers were reset. The
+configuration reset clears the request level but not the address, write
+flag and write data. These load only while the request level is low and
+was low in the cycle before, so an access that the clk side starts in the
+two or three clk cycles before the cleared level reaches it takes the
+host's fields whole. Every path between the clocks is bounded at 1.0 ns.
+
+The clk side marks a request that is pending (its synchronized level is
+high) while the core reset or the sweep runs, and a ``STATUS`` write of a
+marked request does not clear core reset seen. The host raised such a
+write before it could read the new reset's bit, because reads wait for
+the sweep too. The mark ends when the synchronized request level falls,
+which the handshake does between any two accesses, or with the
+configuration reset.
 
 Clock gating is used throughout: every register group with an enable sits
 behind a ``clock_gate`` (ASAP7 ICG), whose test enable is ``dft_scan_en``.
