@@ -5,7 +5,9 @@ These notes are for the SoC team that places the two ``saluzzo_icp``
 instances, one per sensor cluster. Port behaviour is given in the
 Saluzzo-ICP interface specification, and sizes and floorplan in the
 design plan. Figures below come from the release layout, run 12 in the
-run table, built from a clean build folder at eight threads.
+run table, built from a clean build folder at eight threads. The sections
+on releases 1.3 to 1.6 name make targets of commit 1d4cee2, where those
+releases are built; release 1.7 is the one that this commit builds.
 
 Hand-off views
 --------------
@@ -575,3 +577,49 @@ extraction: the sign-off of run 24 gave setup +39.7 ps at SS, hold +2.5
 ps at FF (release 1.5: +2.6), clock skew 119.9 ps, port skew 25.7 ps and
 49.66 mW at TT on the workload. The SoC can take release 1.6 in release
 1.5's place with its own views, and either in release 1.4's slot.
+
+Release 1.7, register port fixes
+--------------------------------
+
+Release 1.7 is release 1.6's function laid out anew in the same slot, at
+the same clocks and with the same spare plan, with two fixes of the
+register port (``ID`` version 0x04; interface specification, Where
+requests meet, Resets and Builds):
+
+- A ``STATUS`` write that clears core reset seen and whose request is
+  pending while a core reset or its sweep runs leaves the bit set. In
+  earlier releases such a write cleared the bit after the sweep, so the
+  host that cleared it for an earlier reset never learned of the new one.
+- A configuration reset clears the request level but not the held
+  address, direction and write data. An access that the core side starts
+  in the few ``clk`` cycles before the cleared level reaches it is
+  performed whole with the host's fields and is not acknowledged. In
+  earlier releases such an access could take a mix of old and cleared
+  fields and write a word that the host never wrote.
+
+Software that clears core reset seen keeps working unchanged. It reads
+``ID`` to know whether a clear that waited through a core reset can have
+taken effect (versions 0x01 to 0x03).
+
+The hand-off views are built by ``make views`` into ``build/views``: the
+same set as release 1.5's, with the spare list ``saluzzo_icp_spares.tsv``
+(1,710 spares in 90 clusters). A later metal-only fix takes its spares
+from that list. Release 1.7's spares are its own: their cells, places and
+clusters follow the same plan as release 1.5's but are not at the same
+coordinates, and release 1.6's fix cannot be applied to release 1.7's
+layout.
+
+The block's figures at sign-off (run 27): setup +34.0 ps at SS, hold
++3.8 ps at FF, 49.28 mW at TT on the workload (2.20 mW in the clock),
+clock skew 117.9 ps by the sign-off's figure, and port skew 34.9 ps at
+SS, within the 45.5 ps that the port budgets rest on. Its Liberty views agree with the
+routed design as the own check ``make check-views`` requires.
+
+The render rate is the one of every earlier release: a tile whose
+surfels crowd pixels of one bank class renders at about 0.5 surfels a
+cycle, below the requirement's 0.75 (interface specification, Render).
+The SoC must allow 2,070 cycles for a tile of 1,024 surfels in the worst
+case, where 1,365 were planned.
+
+Release 1.7 replaces release 1.6 in the SoC. Releases 1.4 to 1.6 remain
+in the same slot at the same clocks for an SoC that has not taken it.

@@ -232,6 +232,22 @@ names the commit its netlist and scripts came from.
      - as run 24
      - as run 24
      - 10,601 (fix)
+   * - 26, release 1.7, rounds 1 to 3
+     - 0dbf03e and 0941e5e
+     - whole flow, partial sign-offs
+     - +28.6 / 0 (flow), +34.0 (sign-off, round 3)
+     - +4.2 (flow), +3.8 at FF (sign-off, round 3)
+     - 5 tracks on 5 gcell edges, none short
+     - 0
+     - 10,640 (sign-off)
+   * - 27, release 1.7
+     - c709df9, clean clone, empty build folder
+     - whole sign-off with ``--record``, SIGNOFF OPEN (render goal)
+     - +34.0 (sign-off)
+     - +3.8 at FF (sign-off)
+     - as run 26
+     - 0
+     - 10,640 (sign-off)
 
 Records
 -------
@@ -271,5 +287,11 @@ Records
   other wires held, the rounds, what changed, the mask list, the fix's
   timing before and after, the spares left, the bench cases and the whole
   sign-off of the five layouts.
-- ``signoff.csv``: figures of the last run made with ``--record``, written
-  by the sign-off command.
+- ``r26_release_1_7.rst``: runs 26 and 27, release 1.7 laid out anew with
+  the register port fixes: the fixes and their failing cases, the port
+  skew step of the ECO stage, the slot, and the whole sign-off of the
+  clean build.
+- ``signoff.csv``: figures of the last run made with ``--record`` for each
+  configuration, written by the sign-off command. Only the rows of
+  ``saluzzo_icp`` (release 1.7, run 27) belong to a configuration of this
+  commit; the others are those of releases 1.4 to 1.6 at 1d4cee2.

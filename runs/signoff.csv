@@ -3,20 +3,20 @@ saluzzo_icp,assoc_tile_excess_cycles,13
 saluzzo_icp,bench_assoc_cycles,32781
 saluzzo_icp,bench_assoc_interval,4
 saluzzo_icp,bench_pair_latency,16
-saluzzo_icp,bench_render_cycles,1051
-saluzzo_icp,cell_area_um2,10341.7
+saluzzo_icp,bench_render_cycles,2070
+saluzzo_icp,cell_area_um2,10640.2
 saluzzo_icp,core_area_um2,52656
 saluzzo_icp,die_area_um2,54669.6
 saluzzo_icp,excepted_endpoints,310
 saluzzo_icp,exceptions,16
-saluzzo_icp,hold_slack_ns,0.01005
+saluzzo_icp,hold_slack_ns,0.003821
 saluzzo_icp,max_delays_ns,1
-saluzzo_icp,period_ns,1
-saluzzo_icp,power_mw,46.2016
-saluzzo_icp,setup_slack_ns,0.032266
-saluzzo_icp,synth_cells,53559
-saluzzo_icp,timed_endpoints,59827
-saluzzo_icp,wire_length_um,465564
+saluzzo_icp,period_ns,0.909
+saluzzo_icp,power_mw,49.2796
+saluzzo_icp,setup_slack_ns,0.033966
+saluzzo_icp,synth_cells,55013
+saluzzo_icp,timed_endpoints,60079
+saluzzo_icp,wire_length_um,498219
 saluzzo_icp_fast,assoc_tile_excess_cycles,13
 saluzzo_icp_fast,bench_assoc_cycles,32781
 saluzzo_icp_fast,bench_assoc_interval,4
