@@ -17,7 +17,8 @@ LOG_DIR = $(BUILD)/logs
 STAMP_DIR = $(BUILD)/stamps
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 # The release is the 1.1 GHz grade (GRADE=fast), which takes its own functional constraints and
-# release 1.2's pin assignment. GRADE= builds the same flow at 1.0 GHz with pins placed by the flow.
+# release 1.2's pin assignment. GRADE= selects the 1.0 GHz constraints and pins placed by the flow,
+# as release 1.2's build did; no release is built that way here.
 GRADE ?= fast
 export GRADE
 ifeq ($(GRADE),)

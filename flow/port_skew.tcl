@@ -3,8 +3,8 @@
 # The tree builder clusters sinks by place, so a port register can share a deep leaf with the
 # accumulator and arrive outside the window (run 26: pair_valid's register 59 ps after the mean
 # against 45.5 ps). Such a register is moved to the nearest leaf of the same clock origin whose
-# registers arrive near the mean. Arrivals are the late ones at the slow corner, as the sign-off
-# reads them; the window is 5% of the period.
+# registers arrive near the mean. Arrivals are the late ones at the slow corner, whose distance from
+# their mean came within 0.2 ps of the sign-off's port skew in run 26; the window is 5% of the period.
 set port_skew_ports {surfel_* pixel_* map_ready pair_*}
 set port_skew_window [expr {0.05 * $clk_period}]
 set port_skew_trigger [expr {0.8 * $port_skew_window}]
