@@ -121,6 +121,10 @@ python3 scripts/release_checksums.py --build "$bad_sums" --table "$bad_sums/tabl
 echo "changed" >> "$bad_sums/pnr/7_final.def"
 expect_failure release_checksums_release_1_7 "release_1_7 pnr/7_final.def differs" \
   python3 scripts/release_checksums.py --build "$bad_sums" --table "$bad_sums/table.tsv" --releases release_1_7
+# A table that holds no row of the release named
+grep "^#" "$bad_sums/table.tsv" > "$bad_sums/no_rows.tsv"
+expect_failure release_checksums_no_rows "holds no rows of release_1_7" \
+  python3 scripts/release_checksums.py --build "$bad_sums" --table "$bad_sums/no_rows.tsv" --releases release_1_7
 
 # The grade's constraints with clk left at 900 ps, against those its generator writes
 bad_grade="$build/reports/check_cases/grade_sdc"
