@@ -248,6 +248,14 @@ names the commit its netlist and scripts came from.
      - as run 26
      - 0
      - 10,640 (sign-off)
+   * - 28, releases 1.2 to 1.6
+     - 1d4cee2, worktree, empty build folder
+     - final views of the five layouts, release checksums (36 rows equal)
+     - as runs 19 to 25
+     - as runs 19 to 25
+     - as runs 19 to 25
+     - as runs 19 to 25
+     - as runs 19 to 25
 
 Records
 -------
@@ -287,10 +295,10 @@ Records
   other wires held, the rounds, what changed, the mask list, the fix's
   timing before and after, the spares left, the bench cases and the whole
   sign-off of the five layouts.
-- ``r26_release_1_7.rst``: runs 26 and 27, release 1.7 laid out anew with
+- ``r26_release_1_7.rst``: runs 26 to 28, release 1.7 laid out anew with
   the register port fixes: the fixes and their failing cases, the port
-  skew step of the ECO stage, the slot, and the whole sign-off of the
-  clean build.
+  skew step of the ECO stage, the slot, the whole sign-off of the clean
+  build, and the rebuild of releases 1.2 to 1.6 at 1d4cee2.
 - ``signoff.csv``: figures of the last run made with ``--record`` for each
   configuration, written by the sign-off command. Only the rows of
   ``saluzzo_icp`` (release 1.7, run 27) belong to a configuration of this

@@ -1,5 +1,5 @@
-Runs 26 and 27: release 1.7, the register port fixes laid out anew
-==================================================================
+Runs 26 to 28: release 1.7, the register port fixes laid out anew
+=================================================================
 
 Release 1.7 is release 1.6's function with two fixes of the register port
 (interface specification, Where requests meet and Resets; design review
@@ -248,6 +248,20 @@ release bars do not allow to stand open:
 ``.ci/run`` on a clean clone of c709df9 with an empty home folder passed
 in 10.0 minutes.
 
+Run 28: releases 1.2 to 1.6 at 1d4cee2
+--------------------------------------
+
+The Makefile of this commit no longer builds releases 1.2 to 1.6, so
+their builds were checked at 1d4cee2: in a worktree of that commit whose
+build folder began empty (release 1.2's layout having been built there
+first for the slot), ``make views eco-views fast-views spares-views
+sat-views`` and ``make release-checksums`` at eight threads took 29.7
+minutes and gave every row of the five releases:
+
+::
+
+  release layouts: release_1_2, release_1_3, release_1_4, release_1_5, release_1_6, 36 rows as in tools/release_checksums.tsv
+
 Not run or left open
 --------------------
 
@@ -269,5 +283,5 @@ Not run or left open
   carry it.
 - No gate-level run of the new tests on release 1.6's netlists; the
   failing cases were shown on its RTL only.
-- Releases 1.3 to 1.6 were not rebuilt at 1d4cee2 in this session; release
-  1.2 was, byte for byte.
+- Releases 1.2 to 1.6 were rebuilt at 1d4cee2 (run 28) but not signed
+  off again there.
