@@ -32,7 +32,7 @@ Ports
    * - ``clk``
      - in
      -
-     - Core clock, 1.0 GHz.
+     - Core clock, 1.0 GHz. Releases 1.4 to 1.7 are laid out for 1.1 GHz.
    * - ``rst_n``
      - in
      - async
