@@ -182,25 +182,9 @@ proc move_port_clocks {block outliers} {
 # Scan inputs that a register's output reaches, directly or through buffers
 proc scan_loads {inst} {
   set loads {}
-  set queue [list $inst]
-  for {set seen 0} {[llength $queue] > 0 && $seen < 64} {incr seen} {
-    set cell [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach output [$cell getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$output getNet] getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set master [[[$load getInst] getMaster] getName]
-        if {[string match SDF* $master] && [[$load getMTerm] getName] eq "SI"} {
-          lappend loads $load
-        } elseif {[regexp {^(BUF|HB)} $master]} {
-          lappend queue [$load getInst]
-        }
-      }
+  foreach pin [chain_scan_pins $inst] {
+    if {[[$pin getMTerm] getName] eq "SI"} {
+      lappend loads $pin
     }
   }
   return $loads

@@ -100,9 +100,10 @@ proc hold_cells {} {
   return $cells
 }
 
-# A hold buffer is a scan shift buffer when the chain of buffers that it
-# starts ends on a scan input or scan enable pin.
-proc hold_cell_is_shift {inst} {
+# The scan input and scan enable pins that a cell's output reaches, directly or through a chain of
+# buffers and delay cells
+proc chain_scan_pins {inst} {
+  set pins {}
   set queue [list $inst]
   set seen 0
   while {[llength $queue] > 0 && $seen < 64} {
@@ -120,15 +121,20 @@ proc hold_cell_is_shift {inst} {
         set pin [[$load getMTerm] getName]
         set master [[[$load getInst] getMaster] getName]
         if {[string match SDF* $master] && $pin in {SI SE}} {
-          return 1
-        }
-        if {[regexp {^(BUF|HB)} $master]} {
+          lappend pins $load
+        } elseif {[regexp {^(BUF|HB)} $master]} {
           lappend queue [$load getInst]
         }
       }
     }
   }
-  return 0
+  return $pins
+}
+
+# A hold buffer is a scan shift buffer when the chain of buffers that it
+# starts ends on a scan input or scan enable pin.
+proc hold_cell_is_shift {inst} {
+  return [expr {[llength [chain_scan_pins $inst]] > 0}]
 }
 
 proc labelled_repair {stage mode kind body} {
